@@ -1,0 +1,32 @@
+{
+  "top": "timc",
+  "files": [
+    "rtl/timc_clock_gate.sv",
+    "rtl/timc_sync.sv",
+    "rtl/timc_reset_sync.sv",
+    "rtl/timc_sram.sv",
+    "rtl/timc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "cfg_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "timc_tb",
+    "files": ["tb/timc_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/timc_model.sv",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/timc_func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,177 @@
+=================
+timc design review
+=================
+
+1. Findings
+-----------
+
+The plan of timc was reviewed against the customer's requirements by working
+concrete cases through it: ordinary operation, limits and errors and mode
+changes, and budgets. A second reading of the plan added S1 to S3, and work on
+the specification and RTL added the later findings. Every finding that held is
+listed below with the test or run that covers it. Bench runs are named by their
+plusargs (``test=...``), and flow runs by their stage.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The band filter and the correlation near the first and last 7 samples of
+       a snapshot need samples outside the block. A truncated filter passes
+       in-band signal into e (about 2,700 LSB at the edges against 50 LSB rms
+       inside), which biases the gradient by the equal of 7 to 15 LSB of tap
+       error.
+     - high
+     - e is computed only on the interior (n = 8 to 2039, or 9 to 2039 for
+       TAPS = 4) and is zero elsewhere, so every term of the correlation uses
+       stored samples.
+     - test=adapt: strong in-band tone, no mismatch, accumulators near zero and
+       e, r and the accumulators equal to the model
+   * - R2
+     - With read-only masters at zero, software's calibrated shadow taps were
+       replaced by round(master) = 0 after the first engine block.
+     - high
+     - The masters are the one source of the taps. Software writes them while
+       adaptation is disabled, and the shadow bank is only loaded from them.
+     - test=adapt: calibrated taps written, adaptation enabled, taps kept and
+       refined
+   * - R3
+     - The platform's SRAM model ORs a write into the old word, so a second
+       capture into a bank reads back y_new OR y_old, and the first reads X
+       wherever y is 0. Its output is also X in any cycle without chip enable.
+     - high
+     - The project simulates the macro with its own overwriting model, which
+       keeps the unknown output and the corruption on an unknown address.
+       Reads are registered in the cycle after the access only.
+     - test=workload and test=adapt: consecutive blocks through one bank read
+       back and compared with the model
+   * - R4
+     - The second ping-pong bank gave the engine a snapshot taken under taps two
+       updates old, which makes the loop ring at a step that the undelayed loop
+       tolerates.
+     - medium
+     - Snapshots carry the tap generation, and the engine takes only a bank of
+       the current generation.
+     - test=adapt: convergence from a known mismatch, monotone over blocks
+   * - R5
+     - The swap took effect one vector late, because the products of the first
+       vector of a block are formed while it sits in the window.
+     - medium
+     - The swap pulse is registered when the block's last vector is at stage 1,
+       and the active taps load at the edge at which that vector leaves the
+       window.
+     - test=datapath: swap with the next block's first vector at once and after
+       a gap, checked vector by vector
+   * - R6
+     - Gated flops never saw the synchronous reset, so control registers,
+       status, mask and active taps stayed unknown through a reset, and irq was
+       unknown after reset.
+     - high
+     - Every clock gate in front of flops that carry a reset is also enabled by
+       that reset, and the register file's gate opens for hardware status.
+     - Four-state simulation after reset (make xcheck); test=resets: reset in
+       mid-traffic clears every control register
+   * - R7
+     - A clk reset during an access could give reg_ack with read data 0, or
+       perform the request twice. A cfg reset could clear address and data
+       while the clk side still captured them, giving a write that nobody
+       issued.
+     - high
+     - The clk side's handshake state is cleared by the request falling, not by
+       rst_n. The cfg side withholds reg_ack while the clk domain is in reset.
+       The held address and data are qualified by the request and carry no
+       reset.
+     - test=resets: each reset alone and both together, at minimum length, in
+       every cycle of a transfer, each request performed exactly once
+   * - R8
+     - A software tap load took longer than a block, so an armed swap could load
+       a mix of old and new words, and a software swap could fire inside the
+       engine's update.
+     - medium
+     - A shadow load copies every master in one cycle and only then arms the
+       swap. A swap takes the bank as it was before the load cycle.
+     - test=taps: commit while armed and in the cycle a swap fires
+   * - R9
+     - Masters of 0x7FF800 and above rounded to 2048, which wrapped to -2048.
+       The band filter could wrap e on a full-scale tone at fs/2.
+     - medium
+     - Saturate after rounding, state the filter's scaling (sum of abs(h) is
+       1,022, below 2^10), and saturate e and r.
+     - test=taps: masters 0x7FF7FF, 0x7FF800, 0x7FFFFF and -0x800000, and one
+       full-scale fs/2 block
+   * - R10
+     - A 1:2 outline did not match the required 2:1.
+     - high
+     - The outline is about 2:1, with the SRAMs rotated into two pairs in the
+       south corners.
+     - Floorplan and global route runs: pin access to the rotated macros, the
+       macro grid and overflow at the channel mouths
+   * - R11
+     - Channels of 14 um beside the SRAMs left rows of 10 um, which get no taps.
+     - high
+     - Each rotated pair faces a horizontal channel at least 18 um tall, whose
+       rows are 84 um long.
+     - make check-floorplan (in CI): channel height and the tap rule
+   * - R12
+     - The partial-load power ratio had no margin (84 to 89% against 85%).
+     - medium
+     - Stage 3 compresses to two rows in one stage, which cuts the array's
+       pipeline flops, and TAPS is chosen on the measured ratio as well as on
+       the cell count.
+     - Power from the workload, partial and idle runs' activity
+   * - R13
+     - Above a single SRAM row, the engine and capture filled 65% to 90% of
+       their band while the array's half sat at 28%.
+     - medium
+     - The engine sits between the two SRAM pairs and in their channels, sized
+       by area.
+     - Placed density map of the placement run
+   * - R14
+     - The folded row order bounds neighbours to two rows only for TAPS up to 3.
+     - low
+     - The bound is stated for each TAPS value.
+     - Placed timing of the window paths if TAPS = 4 is chosen
+   * - S1
+     - With matched channels and noise above 0.45 fs, the centre-tap
+       accumulators summed over phases are positive in every block, so the
+       loop lowers every centre tap and raises the outer taps until they
+       saturate near -0.25 and +0.25, leaving no mismatch correction.
+     - high
+     - After each update the eight masters of each offset are shifted by one
+       common amount that restores their sum to the value taken when
+       adaptation was enabled.
+     - test=adapt: matched channels with band-edge noise, mean of each offset
+       held
+   * - S2
+     - While a swap was armed, the engine could take the other bank, still
+       tagged with the current generation, and apply a second gradient from
+       data taken under the old taps.
+     - high
+     - The engine takes no bank from the start of any shadow load until the
+       swap that it arms has fired. Capture may overwrite a full bank whose tag
+       is old.
+     - test=adapt: each update follows a swap, and the bank that the engine
+       takes is of the current generation
+   * - S3
+     - The plan left open whether a valid gap restarts the block count. If it
+       did, a source whose valid runs are all shorter than 256 vectors would
+       never get new taps.
+     - medium
+     - The block index counts valid vectors and holds across gaps. A gap aborts
+       only a capture, which then waits for the next block-start flag.
+     - test=datapath: swap after the 256th valid vector counted across a gap
+   * - L1
+     - A register read of an SRAM buffer that waits for a free cycle is cut off
+       by a clk reset, so no acknowledge would ever come and the bridge would
+       hang.
+     - high
+     - The clk side's "issued" flag is cleared by the reset, so the access is
+       issued again after the reset ends. Writes take effect at the edge that
+       registers their acknowledge, so a write is never split from it.
+     - test=resets: reset during a buffer read

@@ -1,0 +1,234 @@
+=====================
+timc interface
+=====================
+
+Interface specification
+=======================
+
+1. Ports
+--------
+
+timc has the ports listed below. Every output is driven by a flop.
+
+==============  =====  =====  =========  =====  ====================================================
+Port            Dir    Width  Clock      Edge   Function
+==============  =====  =====  =========  =====  ====================================================
+clk             in     1                 west   sample clock, 1.125 GHz
+rst_n           in     1                 west   sample-clock reset, active low
+adc_valid       in     1      clk        west   converter vector valid
+adc_data        in     112    clk        west   eight 14-bit samples, phase p in [14p+13:14p]
+ddc_valid       out    1      clk        east   corrected vector valid
+ddc_data        out    128    clk        east   eight 16-bit samples, phase p in [16p+15:16p]
+cfg_clk         in     1                 north  configuration clock, 250 MHz
+cfg_rst_n       in     1                 north  configuration reset, active low
+reg_req         in     1      cfg_clk    north  register request
+reg_we          in     1      cfg_clk    north  write (1) or read (0)
+reg_addr        in     10     cfg_clk    north  word address
+reg_wdata       in     32     cfg_clk    north  write data
+reg_ack         out    1      cfg_clk    north  acknowledge, one cycle
+reg_rdata       out    32     cfg_clk    north  read data, valid with reg_ack
+irq             out    1      cfg_clk    north  interrupt, active high level
+scan_en         in     1                 south  scan shift enable
+scan_in         in     8                 south  scan chain inputs
+scan_out        out    8                 south  scan chain outputs
+==============  =====  =====  =========  =====  ====================================================
+
+The port timing budgets are listed below, as fractions of the clock that times
+each port.
+
+==================  =============  ==============  ===============================
+Ports               Input delay    Output delay    Note
+==================  =============  ==============  ===============================
+adc_valid, adc_data 578 ps                         deserializer retiming stage
+ddc_valid, ddc_data                400 ps          DDC capture
+reg_*               2.0 ns         2.0 ns          of the 4.0 ns cfg_clk period
+irq                                2.0 ns
+all, scan shift     4.0 ns         4.0 ns          both clocks at 10 ns
+==================  =============  ==============  ===============================
+
+2. Converter and DDC
+--------------------
+
+The converter presents one vector in every ``clk`` cycle in which
+``adc_valid`` is high. There is no back-pressure. The DDC samples
+``ddc_valid`` and ``ddc_data`` on every rising edge of ``clk``. A vector
+sampled at edge *E* appears at the DDC's edge *E* + 6, so the latency is 6
+cycles, and ``ddc_valid`` follows ``adc_valid`` exactly 6 cycles later. While
+``ddc_valid`` is low, ``ddc_data`` holds the last corrected vector.
+
+During ``rst_n`` and for two cycles after the synchronized reset releases,
+``adc_valid`` is ignored, and ``ddc_valid`` is low from the third edge after
+``rst_n`` is sampled low.
+
+3. Register port
+----------------
+
+3.1 Handshake
+~~~~~~~~~~~~~
+
+A transfer is one request and one acknowledge on ``cfg_clk``. The requester
+raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds
+all four unchanged until it samples ``reg_ack`` high. ``reg_ack`` is high for
+exactly one cycle, and ``reg_rdata`` carries the read data in that cycle (it is
+0 for a write). In the cycle after ``reg_ack`` the requester may drop
+``reg_req`` or present its next request at once. The bridge ignores
+``reg_req`` in the cycle in which ``reg_ack`` is high, so a request that is
+still held then is not taken twice.
+
+Cycle by cycle, counting ``cfg_clk`` edges from the edge C0 at which the bridge
+accepts a request:
+
+====================  ==============================================================
+Edge                  Event
+====================  ==============================================================
+C0                    ``reg_req`` sampled high while the bridge is idle: the write
+                      flag, address and data are captured and the request level is
+                      raised towards ``clk``
+C0 + 2 ``clk`` edges  the synchronized request is seen, and the access is performed
+                      in the ``clk`` domain (one cycle for a register, more for a
+                      buffer read that waits for a free SRAM cycle)
+after the access      the acknowledge level is raised towards ``cfg_clk``
+C_A                   the second ``cfg_clk`` edge that sees the acknowledge level:
+                      ``reg_ack`` and ``reg_rdata`` are driven for one cycle and the
+                      request level falls
+C_A + 1               ``reg_ack`` falls
+later                 the ``clk`` side sees the request fall and drops the
+                      acknowledge level; the bridge is idle again at the second
+                      ``cfg_clk`` edge that sees it low
+====================  ==============================================================
+
+With a register access, C_A is C0 + 3 or C0 + 4, and the bridge is idle again
+at about C_A + 3. A request that arrives while the bridge is not idle waits,
+held by the requester, until the bridge accepts it. Requests are performed in
+the order in which they are accepted, and each exactly once.
+
+3.2 Address map
+~~~~~~~~~~~~~~~
+
+Addresses are word addresses. The registers are listed below. Index i of a
+per-tap register is 4p + k, for phase p and tap k. An index with k of TAPS or
+more, an address that is not listed, and a write to a read-only register are
+acknowledged and have no effect, and such a read returns 0.
+
+==============  ==============  ======  ===================================================
+Address         Name            Access  Content
+==============  ==============  ======  ===================================================
+0x000           ID              RO      0x74696D63
+0x001           TAPS            RO      [2:0] taps per phase
+0x002           CTRL            RW      [0] ADAPT_EN, [1] FREEZE
+0x003           STEP            RW      [5:0] right shift of the accumulator in the update
+0x004           STATUS          RO/W1C  see below
+0x005           IRQ_MASK        RW      [11:8] interrupt enable of STATUS[11:8]
+0x006           GENERATION      RO      [7:0] active tap generation
+0x007           ADAPT_CYCLES    RO      [15:0] block time of the last update, in clk cycles
+0x008           COMMAND         WO      [0] COMMIT: shadow load from the masters, arm swap
+0x009           BUF_ADDR        RW      [9:8] buffer (0 u_snap0, 1 u_snap1, 2 u_error,
+                                        3 u_regressor), [7:0] word
+0x00A           BANK_STATUS     RO      see below
+0x010 to 0x013  BUF_DATA0..3    RO      lane pair of the word at BUF_ADDR: BUF_DATAi holds
+                                        sample 2i in [15:0] and 2i+1 in [31:16]
+0x040 to 0x05F  MASTER[i]       RW      [23:0] master tap, read sign-extended to 32 bits
+0x060 to 0x07F  SHADOW[i]       RO      [11:0] shadow tap, read sign-extended
+0x080 to 0x09F  ACC_LO[i]       RO      accumulator [31:0]
+0x0A0 to 0x0BF  ACC_HI[i]       RO      accumulator [39:32], read sign-extended
+==============  ==============  ======  ===================================================
+
+STATUS holds the bits listed below. Writing 1 to a sticky bit clears it, and
+writing 0 leaves it.
+
+=====  ===============  ======  ==========================================================
+Bit    Name             Kind    Set when
+=====  ===============  ======  ==========================================================
+0      ENGINE_BUSY      live    the engine is in any state but idle
+1      SWAP_ARMED       live    a swap is armed and has not fired
+8      BLOCK_DONE       sticky  the engine's update armed a swap
+9      SWAP_DONE        sticky  a swap fired
+10     WRITE_REFUSED    sticky  a MASTER write or a COMMIT was refused
+11     CAPTURE_ABORT    sticky  a capture was aborted by a cycle without valid
+=====  ===============  ======  ==========================================================
+
+BANK_STATUS holds, for bank b (0 or 1) at bit offset 8b: [0] full, [1]
+filling, [2] read by the engine; and in [23:16] the tag of bank 0 and in
+[31:24] the tag of bank 1.
+
+``irq`` is high while any STATUS bit in [11:8] is set whose IRQ_MASK bit is
+set. It follows the status by three ``cfg_clk`` edges.
+
+3.3 Master writes and commits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to MASTER[i] and a COMMIT are accepted only while ``ADAPT_EN`` is clear
+and ``ENGINE_BUSY`` is clear. Otherwise they have no effect and set
+WRITE_REFUSED, and the transfer is acknowledged as usual. A tap value *c* is
+written as *c* times 2^12. A COMMIT loads the shadow bank from the masters in
+one cycle and arms the swap, which fires at the end of the block in progress
+(section 2.3 of the timc specification).
+
+3.4 Buffer reads
+~~~~~~~~~~~~~~~~
+
+A read of BUF_DATAi reads the word at BUF_ADDR from the selected SRAM and
+returns one 32-bit lane pair of it. The read waits for a cycle in which
+neither the capture unit nor the engine uses that SRAM. The wait is at most
+256 cycles during a capture and a few cycles otherwise.
+
+4. Interrupt
+------------
+
+``irq`` is a ``cfg_clk`` register. It is low during ``cfg_rst_n`` and while the
+masked status is clear.
+
+5. Collisions and ordering
+--------------------------
+
+The outcome of every case in which requests meet on one address or resource is
+listed below.
+
+==================================================  ==========================================================
+Case                                                Outcome
+==================================================  ==========================================================
+MASTER write or COMMIT while ADAPT_EN is set or     refused, WRITE_REFUSED set, no register changes
+the engine is busy
+COMMIT in the cycle in which a swap fires           the active taps take the shadow bank as it was before the
+                                                    commit; the swap stays armed and fires at the end of the
+                                                    next block with the committed taps
+COMMIT while a swap is armed and not yet fired      the shadow bank is reloaded; one swap fires with the
+                                                    newest taps
+engine update at a block boundary                   as for COMMIT: a load at the edge of a swap re-arms the
+                                                    swap for the next block
+swap requested during a shadow load                 not possible to tear: the load takes one cycle and the
+                                                    swap takes the bank as it was before that cycle
+MASTER read while the engine updates it             returns the value before or after the update; the order
+                                                    is free
+ACC_LO and ACC_HI read while the engine is in its   may come from different sums; read accumulators only while
+passes                                              ENGINE_BUSY is clear or the engine waits for a swap
+BUF_DATA read of a word that the capture unit or    returns the word before or after the write; the order is
+the engine writes in the same period                free, and the read never returns a mix of the two
+CTRL write clearing ADAPT_EN during a capture       the capture is abandoned and its bank freed
+CTRL write clearing ADAPT_EN during the passes      the engine finishes the block, updates the masters, loads
+                                                    the shadow bank and goes idle
+STATUS write of 1 in the cycle a sticky bit is set  the bit stays set
+register request during ``rst_n``                   not performed during the reset; performed once after it,
+                                                    with reg_ack only after the bridge sees the reset end
+request in flight when ``rst_n`` asserts            performed exactly once, before or after the reset; its
+                                                    reg_ack comes after the bridge sees the reset end, with
+                                                    the read data of the access as performed
+request in flight when ``cfg_rst_n`` asserts        performed once or not at all, with the captured address
+                                                    and data only; no reg_ack
+request in flight when both resets assert           performed once or not at all; no reg_ack
+first request after ``cfg_rst_n`` ends              accepted at the first edge at which the bridge is idle
+                                                    (after the synchronized reset releases and the clk side's
+                                                    acknowledge is low), and performed normally
+first request after ``rst_n`` ends                  performed on the freshly reset registers
+==================================================  ==========================================================
+
+6. Resets at the ports
+----------------------
+
+The bridge accepts no request from the second ``cfg_clk`` edge at which
+``cfg_rst_n`` is sampled low until the second edge at which it is sampled high
+again, which is the latency of its reset synchronizer. It also accepts none
+while its synchronized copy of ``rst_n`` is low. The minimum reset lengths are
+16 ``clk`` cycles for ``rst_n`` and 5 ``cfg_clk`` cycles for ``cfg_rst_n``. After
+``rst_n`` every register reads its reset value, which is 0 for every register
+but ID and TAPS.

@@ -1,0 +1,18 @@
+// -----------------------------------------------------------------------------
+// timc_sync.sv     two-flop synchronizer for one level signal
+// -----------------------------------------------------------------------------
+
+module timc_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule
