@@ -225,10 +225,21 @@ first request after ``rst_n`` ends                  performed on the freshly res
 6. Resets at the ports
 ----------------------
 
-The bridge accepts no request from the second ``cfg_clk`` edge at which
-``cfg_rst_n`` is sampled low until the second edge at which it is sampled high
-again, which is the latency of its reset synchronizer. It also accepts none
-while its synchronized copy of ``rst_n`` is low. The minimum reset lengths are
+The bridge accepts no request and gives no ``reg_ack`` from the third
+``cfg_clk`` edge at which ``cfg_rst_n`` is sampled low until the synchronized
+reset releases, two edges after ``cfg_rst_n`` is sampled high again. This is the
+latency of its reset synchronizer. It also accepts none and gives no
+``reg_ack`` while its own synchronized copy of ``rst_n`` is low. A ``reg_ack``
+can therefore still come up to two ``cfg_clk`` edges after ``rst_n`` falls, for
+an access that was performed before the reset.
+
+At power-up both resets must be asserted together, because the ``clk`` side of
+the bridge is cleared partly by ``rst_n`` and partly by the request level,
+which ``cfg_rst_n`` clears.
+
+If ``cfg_rst_n`` cuts off a buffer read that is still waiting for its SRAM, the
+read completes in the ``clk`` domain, and its late acknowledge is discarded.
+The bridge issues no new access until it has. The minimum reset lengths are
 16 ``clk`` cycles for ``rst_n`` and 5 ``cfg_clk`` cycles for ``cfg_rst_n``. After
 ``rst_n`` every register reads its reset value, which is 0 for every register
 but ID and TAPS.

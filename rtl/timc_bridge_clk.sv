@@ -1,0 +1,93 @@
+// -----------------------------------------------------------------------------
+// timc_bridge_clk.sv     register bridge, sample clock side
+// -----------------------------------------------------------------------------
+
+module timc_bridge_clk (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic        request_level,
+  input  logic        held_we,
+  input  logic [9:0]  held_addr,
+  input  logic [31:0] held_wdata,
+  output logic        acknowledge_level,
+  output logic [31:0] response_data,
+
+  output logic        acc_req,
+  output logic        acc_we,
+  output logic [9:0]  acc_addr,
+  output logic [31:0] acc_wdata,
+  input  logic        acc_ack,
+  input  logic [31:0] acc_rdata
+);
+
+  // ---------------------------------------------------------------------------
+  // Request
+  // ---------------------------------------------------------------------------
+
+  logic request_seen;
+  logic pending;
+  logic orphan;
+  logic capture;
+
+  timc_sync u_request_sync (
+    .clk (clk),
+    .d   (request_level),
+    .q   (request_seen)
+  );
+
+  // The held fields are stable while the request is seen high
+  assign acc_req   = request_seen & ~pending & ~acknowledge_level & ~rst;
+  assign acc_we    = held_we;
+  assign acc_addr  = held_addr;
+  assign acc_wdata = held_wdata;
+
+  // ---------------------------------------------------------------------------
+  // Outstanding access
+  // ---------------------------------------------------------------------------
+
+  // An access whose request falls before its acknowledge (cfg_rst cut it off)
+  // is an orphan. Its late acknowledge is dropped, and no new access is issued
+  // until it arrives, so a buffer read never answers the next request.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= 1'b0;
+      orphan  <= 1'b0;
+    end else begin
+      pending <= (pending | acc_req) & ~acc_ack;
+      orphan  <= pending & ~acc_ack & (orphan | ~request_seen);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Acknowledge
+  // ---------------------------------------------------------------------------
+
+  assign capture = acc_ack & request_seen & ~orphan;
+
+  // rst must not clear the acknowledge level. The access is already performed,
+  // and a cleared level would let it be issued again after the reset. The
+  // level falls with the request instead.
+  always_ff @(posedge clk) begin
+    if (~request_seen) begin
+      acknowledge_level <= 1'b0;
+    end else if (capture) begin
+      acknowledge_level <= 1'b1;
+    end
+  end
+
+  logic response_clock;
+
+  timc_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    response_data <= acc_rdata;
+  end
+
+endmodule
