@@ -84,7 +84,7 @@ Edge                  Event
 C0                    ``reg_req`` sampled high while the bridge is idle: the write
                       flag, address and data are captured and the request level is
                       raised towards ``clk``
-C0 + 2 ``clk`` edges  the synchronized request is seen, and the access is performed
+C0 + 3 ``clk`` edges  the synchronized request is seen and copied, and the access is performed
                       in the ``clk`` domain (one cycle for a register, more for a
                       buffer read that waits for a free SRAM cycle)
 after the access      the acknowledge level is raised towards ``cfg_clk``

@@ -398,28 +398,33 @@ run's figures are in the README.
 7.2 Placement of units
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The array occupies the north part across the full width, as eight phase rows
-in the folded order 0, 7, 1, 6, 2, 5, 3, 4 from north to south. For TAPS up to
-3 every neighbour, the wrap from phase 7 to phase 0 included, is then at most
-two rows away, and for TAPS = 4 at most four. Each row runs west to east from
-its input register at the west pins to its output register at the east pins.
+The SRAMs stand upright, with their long sides north to south, in two pairs
+flush with the south edge: error and regressor in the south-west corner and
+the snapshot banks in the south-east corner, each pair flush with its side
+edge. The macro's signal pins lie on one long side on M4, which routes east to
+west, so they can be reached only from a side of the macro that runs north to
+south. In each pair the two macros face each other across a vertical channel
+at least 18 um wide, the west macro mirrored so that its pins face east. The
+channel's rows are 18 um long and get well taps, since only rows shorter than
+14 um beside a macro get none. Each channel holds its SRAMs' interface
+registers.
 
-The SRAMs form two rotated pairs flush with the south edge, error and
-regressor in the south-west corner and the snapshot banks in the south-east
-corner, each flush with its side edge. In each pair the two macros lie along
-the edge, one above the other, with their pin sides facing a horizontal
-channel at least 18 um tall. The channel's rows are then 84 um long and get
-well taps, since rows shorter than 14 um beside a macro get none. Each channel
-holds its SRAMs' interface registers. The engine sits between the two pairs,
-with the capture unit beside the snapshot pair. The register bridge and
-register file sit in the north centre under their pins.
+The pairs are 84 um tall, so the band above them is about 17 um. The array's
+input registers sit in that band at the west pins and its output registers at
+the east pins. The array occupies the band across the full width and the
+upper part of the centre, as eight phase rows in the folded order 0, 7, 1, 6,
+2, 5, 3, 4 from north to south. For TAPS up to 3 every neighbour, the wrap
+from phase 7 to phase 0 included, is then at most two rows away, and for
+TAPS = 4 at most four. The engine sits in the centre between the two pairs,
+below the array, with the capture unit beside the snapshot pair. The register
+bridge and register file sit in the north centre under their pins.
 
 7.3 Pins
 ~~~~~~~~
 
-``adc_data`` is on the west edge in the folded row order within the array's
-rows, with ``clk`` and ``rst_n`` at the array's centre. ``ddc_data`` is on the
-east edge in the same order. The register port, ``irq``, ``cfg_clk`` and
+``adc_data`` is on the west edge above the SRAM pair, in the folded row
+order, with ``clk`` and ``rst_n`` in the middle of that span. ``ddc_data`` is
+on the east edge above the other pair in the same order. The register port, ``irq``, ``cfg_clk`` and
 ``cfg_rst_n`` are on the north edge. The scan ports are on the south edge
 between the SRAM pairs.
 

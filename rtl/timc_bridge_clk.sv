@@ -37,11 +37,44 @@ module timc_bridge_clk (
     .q   (request_seen)
   );
 
-  // The held fields are stable while the request is seen high
-  assign acc_req   = request_seen & ~pending & ~acknowledge_level & ~rst;
-  assign acc_we    = held_we;
-  assign acc_addr  = held_addr;
-  assign acc_wdata = held_wdata;
+  // ---------------------------------------------------------------------------
+  // Local copy of the held fields
+  // ---------------------------------------------------------------------------
+
+  // The held fields are stable while the request is seen high. They are copied
+  // into this domain once per request, so that the crossing ends on these
+  // flops and the register decode is timed within clk. Like the acknowledge
+  // level, the copy flag follows the request and ignores rst.
+  logic        copied;
+  logic        copy_load;
+  logic        copy_clock;
+  logic        local_we;
+  logic [9:0]  local_addr;
+  logic [31:0] local_wdata;
+
+  assign copy_load = request_seen & ~copied;
+
+  always_ff @(posedge clk) begin
+    copied <= request_seen;
+  end
+
+  timc_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_load),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock) begin
+    local_we    <= held_we;
+    local_addr  <= held_addr;
+    local_wdata <= held_wdata;
+  end
+
+  assign acc_req   = request_seen & copied & ~pending & ~acknowledge_level & ~rst;
+  assign acc_we    = local_we;
+  assign acc_addr  = local_addr;
+  assign acc_wdata = local_wdata;
 
   // ---------------------------------------------------------------------------
   // Outstanding access

@@ -1,0 +1,14 @@
+# ------------------------------------------------------------------------------
+# constraints.tcl     flow timing setup for placement and repair
+# ------------------------------------------------------------------------------
+
+read_sdc $root/constraints/timc_func.sdc
+
+# The flow leaves scan_en free, so that the resizer buffers its net and sees
+# the shift paths too. Sign-off holds it at 0 or 1 in each mode.
+unset_case_analysis [get_ports scan_en]
+
+# Signals stay on M2 to M7 and clocks on M4 to M7. M1 holds only cell pins,
+# and M8 and M9 carry the supply.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25

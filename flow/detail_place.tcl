@@ -1,0 +1,55 @@
+# ------------------------------------------------------------------------------
+# detail_place.tcl     port buffers, repair and legal placement
+# ------------------------------------------------------------------------------
+
+set stage_input 3_2_scan_stitch.odb
+source $::env(TIMC_ROOT)/flow/setup.tcl
+
+source $root/flow/constraints.tcl
+
+# ==============================================================================
+# Port buffers
+# ==============================================================================
+
+# Every switching port gets its own buffer, scan_en too, since the flow leaves
+# it free of case analysis.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+
+# One tie cell per load, beside it, so no constant net spans the block.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+
+# Setup is repaired over both corners, which the slow one dominates, to the
+# end of the TNS list. Hold waits for the built clock tree, because ideal
+# clocks would misplace the buffers.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+
+detailed_placement
+check_placement -verbose
+
+# ==============================================================================
+# Results
+# ==============================================================================
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# New cells join the supply nets by the grid's connection rules.
+global_connect
+
+write_db $build/3_3_detail_place.odb
