@@ -175,3 +175,47 @@ plusargs (``test=...``), and flow runs by their stage.
        issued again after the reset ends. Writes take effect at the edge that
        registers their acknowledge, so a write is never split from it.
      - test=resets: reset during a buffer read
+   * - L2
+     - With the SRAMs rotated by 90 degrees, every signal pin is a 24 nm M4
+       square inside the macro's M1 to M4 obstruction, and M4 routes east to
+       west. Detailed routing found no access point on any SRAM pin
+       ("[ERROR DRT-0073] No access point for
+       u_adapt.u_buffers.u_error.u_macro/rd_out[0]"), while the same macros
+       upright got one on every pin.
+     - high
+     - The SRAMs stand upright in facing pairs across a vertical channel at
+       least 18 um wide, the west macro of each pair mirrored, still flush
+       with the south edge in the two south corners.
+     - make pin-access on the upright floorplan; check_floorplan holds the
+       orientation and the channel width
+   * - L3
+     - With upright pairs 84 um tall, the band above them is about 17 um, which
+       holds 3,500 um2 against the array's 4,500 um2 at the platform's
+       placement density. The array becomes a U through the two pockets above
+       the pairs and the centre, and a head operand can cross about 130 um in
+       the stage-3 cycle.
+     - high
+     - Taken as a risk that placed timing decides. The array may fill the
+       centre above the engine. If stage 3 misses at placement, both pairs
+       move side by side into the south-east, which gives the array the west
+       half at full height, and only stage 6 crosses above the SRAMs.
+     - Placement run of the upright floorplan (runs/)
+   * - L4
+     - The register bridge and register file were planned in the north centre,
+       inside the band that the array needs.
+     - low
+     - They are placed near their pins by the placer and may sit beside the
+       engine, whose registers they mostly serve.
+     - Placement run of the upright floorplan
+   * - L5
+     - The macro halo was not stated. With a 2 um halo the channel rows are
+       14 um, exactly at the tap threshold.
+     - low
+     - The specification states the halo and the channel width that follows.
+     - make check-floorplan
+   * - L6
+     - The skew bound for the port registers was named but not given.
+     - low
+     - The specification gives 30 ps from the mean clock arrival, inside the
+       input budget of 284 ps and the output budget of 462 ps.
+     - signoff timing (clocks) after the clock tree

@@ -404,10 +404,10 @@ the snapshot banks in the south-east corner, each pair flush with its side
 edge. The macro's signal pins lie on one long side on M4, which routes east to
 west, so they can be reached only from a side of the macro that runs north to
 south. In each pair the two macros face each other across a vertical channel
-at least 18 um wide, the west macro mirrored so that its pins face east. The
-channel's rows are 18 um long and get well taps, since only rows shorter than
-14 um beside a macro get none. Each channel holds its SRAMs' interface
-registers.
+at least 18 um wide, the west macro mirrored so that its pins face east. Each
+macro keeps a halo of 2 um, so the channel's rows are at least 14 um long and
+still get well taps, which shorter rows beside a macro do not. Each channel
+holds its SRAMs' interface registers and their hold buffers.
 
 The pairs are 84 um tall, so the band above them is about 17 um. The array's
 input registers sit in that band at the west pins and its output registers at
@@ -439,9 +439,12 @@ counted as 3 mW.
 7.5 Clocks
 ~~~~~~~~~~
 
-``clk`` enters at the west edge at the centre of the array. Its tree is
-balanced so that the input and output registers sit within the port-register
-skew bound, and the SRAM clock pins hang on the register tree. ``cfg_clk``
+``clk`` enters at the west edge in the middle of the converter pins. Its tree
+is balanced so that the input and output registers sit within 30 ps of the
+mean clock arrival, and the SRAM clock pins hang on the register tree. The
+converter leaves 284 ps (889 - 578 - 27) to the input registers and the DDC
+leaves 462 ps (889 - 400 - 27) from the output registers, so 30 ps of skew
+fits both. ``cfg_clk``
 enters on the north edge and clocks only the bridge's ``cfg_clk`` side.
 
 8. Test
