@@ -53,6 +53,7 @@
   "bench": {
     "top": "timc_tb",
     "files": [
+      "tb/timc_model.sv",
       "tb/timc_tb.sv"
     ],
     "inc": [
@@ -61,7 +62,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=partial",
+      "+test=idle",
+      "+test=datapath +seed=2",
+      "+test=taps +seed=3",
+      "+test=adapt",
+      "+test=engine +seed=4",
+      "+test=regs +seed=5",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

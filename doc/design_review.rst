@@ -219,3 +219,14 @@ plusargs (``test=...``), and flow runs by their stage.
      - The specification gives 30 ps from the mean clock arrival, inside the
        input budget of 284 ps and the output budget of 462 ps.
      - signoff timing (clocks) after the clock tree
+   * - L7
+     - At TAPS = 4 the engine's sample path, from an SRAM read-data register
+       at a south corner through the lane select and the pass select into the
+       band filter's first pre-adder in the centre, missed setup by 43 ps at
+       global route.
+     - medium
+     - A register stage after the lane select, with the pass select ahead of
+       it, and every control signal of the pass delayed by one cycle to match.
+       Block time grows by one cycle a pass, and every buffer, accumulator and
+       master stays bit for bit the same.
+     - Global route of the TAPS = 4 run (runs/); the unit and top testbenches

@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module timc #(
-  parameter int TAPS = 3
+  parameter int TAPS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

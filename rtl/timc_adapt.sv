@@ -58,8 +58,10 @@ module timc_adapt #(
   logic [7:0]           buffer_word;
   logic [2:0]           buffer_lane;
   logic                 buffer_lane_valid;
+  logic                 sample_enable;
   logic [15:0]          snap_sample;
-  logic [15:0]          buffer_sample;
+  logic                 source_from_snap;
+  logic [15:0]          source_sample;
 
   // Filter and results
   logic                 filter_enable;
@@ -156,8 +158,9 @@ module timc_adapt #(
     .buffer_word            (buffer_word),
     .buffer_lane            (buffer_lane),
     .buffer_lane_valid      (buffer_lane_valid),
-    .snap_sample            (snap_sample),
-    .buffer_sample          (buffer_sample),
+    .sample_enable          (sample_enable),
+    .source_from_snap       (source_from_snap),
+    .source_sample          (source_sample),
     .filter_enable          (filter_enable),
     .filter_source          (filter_source),
     .filter_result          (filter_result),
@@ -202,6 +205,8 @@ module timc_adapt #(
     .buffer_word            (buffer_word),
     .buffer_lane            (buffer_lane),
     .buffer_lane_valid      (buffer_lane_valid),
+    .sample_enable          (sample_enable),
+    .source_from_snap       (source_from_snap),
     .result_write           (result_write),
     .result_lane            (result_lane),
     .result_data            (result_data),
@@ -212,7 +217,7 @@ module timc_adapt #(
     .port_pair              (port_pair),
     .buf_addr               (buf_addr),
     .snap_sample            (snap_sample),
-    .buffer_sample          (buffer_sample),
+    .source_sample          (source_sample),
     .port_done              (port_done),
     .port_data              (port_data)
   );

@@ -20,6 +20,8 @@ module timc_buffers (
   input  logic [7:0]   buffer_word,
   input  logic [2:0]   buffer_lane,
   input  logic         buffer_lane_valid,
+  input  logic         sample_enable,
+  input  logic         source_from_snap,
   input  logic         result_write,
   input  logic [2:0]   result_lane,
   input  logic [15:0]  result_data,
@@ -30,7 +32,7 @@ module timc_buffers (
   input  logic [1:0]   port_pair,
   input  logic [9:0]   buf_addr,
   output logic [15:0]  snap_sample,
-  output logic [15:0]  buffer_sample,
+  output logic [15:0]  source_sample,
   output logic         port_done,
   output logic [31:0]  port_data
 );
@@ -63,6 +65,9 @@ module timc_buffers (
   logic               buffer_arrive;
   logic               buffer_word_clk;
   logic [127:0]       buffer_register;
+  logic [15:0]        snap_lane_sample;
+  logic [15:0]        buffer_lane_sample;
+  logic               sample_clk;
 
   logic               port_waiting;
   logic               port_issue;
@@ -250,8 +255,23 @@ module timc_buffers (
     buffer_register <= buffer_read_regressor ? sram_rdata[128*REGRESSOR +: 128] : sram_rdata[128*ERROR +: 128];
   end
 
-  assign snap_sample   = snap_lane_valid ? snap_register[16*snap_lane +: 16] : 16'd0;
-  assign buffer_sample = buffer_lane_valid ? buffer_register[16*buffer_lane +: 16] : 16'd0;
+  assign snap_lane_sample   = snap_lane_valid ? snap_register[16*snap_lane +: 16] : 16'd0;
+  assign buffer_lane_sample = buffer_lane_valid ? buffer_register[16*buffer_lane +: 16] : 16'd0;
+
+  // The selected lanes are registered, with the filter source chosen ahead of
+  // its register, because the read-data registers sit at the SRAMs in the
+  // corners and are too far from the filter for one cycle
+  timc_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    snap_sample   <= snap_lane_sample;
+    source_sample <= source_from_snap ? snap_lane_sample : buffer_lane_sample;
+  end
 
   // ===========================================================================
   // Register port reads

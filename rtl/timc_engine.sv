@@ -29,8 +29,9 @@ module timc_engine #(
   output logic [7:0]  buffer_word,
   output logic [2:0]  buffer_lane,
   output logic        buffer_lane_valid,
-  input  logic [15:0] snap_sample,
-  input  logic [15:0] buffer_sample,
+  output logic        sample_enable,
+  output logic        source_from_snap,
+  input  logic [15:0] source_sample,
   output logic        filter_enable,
   output logic [15:0] filter_source,
   input  logic [15:0] filter_result,
@@ -63,8 +64,10 @@ module timc_engine #(
   localparam int                 SWEEP_LENGTH   = 8 * TAPS;
   localparam int                 CENTER         = TAPS / 2;
 
-  // Read data reaches the sample select three cycles after the read is decided
-  localparam int READ_DELAY = 3;
+  // Read data reaches the lane select three cycles after the read is decided,
+  // and the selected sample is registered once more before it is used
+  localparam int READ_DELAY   = 3;
+  localparam int SAMPLE_DELAY = READ_DELAY + 1;
 
   // Source sample n + 7 enters the window two cycles before filt[n] leaves the adder
   localparam int FILTER_DELAY = 9;
@@ -88,6 +91,8 @@ module timc_engine #(
   logic [2:0]         pass;
   logic signed [12:0] snap_position;
   logic signed [12:0] buffer_position;
+  logic signed [12:0] snap_select;
+  logic signed [12:0] buffer_select;
   logic signed [12:0] snap_index;
   logic signed [12:0] buffer_index;
   logic signed [12:0] source_index;
@@ -294,26 +299,33 @@ module timc_engine #(
   end
 
   // Streams
-  assign snap_index      = snap_position - 13'(READ_DELAY);
-  assign buffer_index    = buffer_position - 13'(READ_DELAY);
+  assign snap_select     = snap_position - 13'(READ_DELAY);
+  assign buffer_select   = buffer_position - 13'(READ_DELAY);
+  assign snap_index      = snap_position - 13'(SAMPLE_DELAY);
+  assign buffer_index    = buffer_position - 13'(SAMPLE_DELAY);
   assign source_index    = (pass == 3'd0) ? snap_index : buffer_index;
   assign filter_index    = source_index - 13'(FILTER_DELAY);
   assign correlate_index = (pass == 3'd1) ? filter_index : buffer_index;
 
   assign snap_read         = passing & in_block(snap_position) & (snap_position[2:0] == 3'd0);
   assign snap_word         = snap_position[10:3];
-  assign snap_lane         = snap_index[2:0];
-  assign snap_lane_valid   = passing & in_block(snap_index);
+  assign snap_lane         = snap_select[2:0];
+  assign snap_lane_valid   = passing & in_block(snap_select);
 
   assign buffer_read           = passing & (pass != 3'd0) & in_block(buffer_position) & (buffer_position[2:0] == 3'd0);
   assign buffer_read_regressor = (pass >= 3'd2);
   assign buffer_word           = buffer_position[10:3];
-  assign buffer_lane           = buffer_index[2:0];
-  assign buffer_lane_valid     = passing & (pass != 3'd0) & in_block(buffer_index);
+  assign buffer_lane           = buffer_select[2:0];
+  assign buffer_lane_valid     = passing & (pass != 3'd0) & in_block(buffer_select);
+
+  // The sample registers load zero in the take cycle and at each pass end, so
+  // every pass starts on zero samples as the unregistered select did
+  assign sample_enable    = passing | take;
+  assign source_from_snap = (pass == 3'd0);
 
   // Filter, pass 0 on y and pass 1 on e
   assign filter_enable          = passing & (pass <= 3'd1);
-  assign filter_source          = (pass == 3'd0) ? snap_sample : buffer_sample;
+  assign filter_source          = source_sample;
   assign interior               = (filter_index >= INTERIOR_FIRST) && (filter_index <= INTERIOR_LAST);
   assign result_write           = filter_enable & in_block(filter_index);
   assign result_lane            = filter_index[2:0];
@@ -326,7 +338,7 @@ module timc_engine #(
   assign correlate_enable  = passing & (pass != 3'd0);
   assign operand_valid     = correlate_enable & in_block(correlate_index);
   assign operand_phase     = correlate_index[2:0];
-  assign operand_regressor = (pass == 3'd1) ? filter_result : buffer_sample;
+  assign operand_regressor = (pass == 3'd1) ? filter_result : source_sample;
   assign correlate_tap     = 2'(pass - 3'd1);
 
   // ===========================================================================

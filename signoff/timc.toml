@@ -21,3 +21,33 @@ sdc  = ["constraints/timc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/timc_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement, and the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Ports in functional mode outside the specification's budgets
+# ------------------------------------------------------------------------------
+
+# The scan ports carry no data in func, and keep the shift mode's 40% share
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+# Clocks and resets
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10

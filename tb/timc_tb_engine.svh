@@ -1,0 +1,413 @@
+// -----------------------------------------------------------------------------
+// timc_tb_engine.svh     taps, commits and adaptation blocks through the port
+// -----------------------------------------------------------------------------
+
+  // ===========================================================================
+  // Transfer lists
+  // ===========================================================================
+
+  static function automatic transfer make_transfer(bit write, int address, int wdata);
+    transfer item;
+    item              = new();
+    item.write        = write;
+    item.address      = address;
+    item.wdata        = wdata;
+    item.raised       = 0;
+    item.done         = 0;
+    item.aborted      = 0;
+    item.hold_checker = 0;
+    return item;
+  endfunction
+
+  static task automatic port_run(transfer items [$]);
+    foreach (items[i]) begin
+      port_queue.push_back(items[i]);
+    end
+    foreach (items[i]) begin
+      while (!items[i].done) begin
+        @(negedge clk);
+      end
+    end
+  endtask
+
+  static function automatic int tap_index(int p, int k);
+    return 4 * p + k;
+  endfunction
+
+  static task automatic write_masters(tap_set_t masters);
+    transfer items [$];
+    for (int p = 0; p < PHASES; p++) begin
+      for (int k = 0; k < taps; k++) begin
+        items.push_back(make_transfer(1, ADDR_MASTER + tap_index(p, k), masters[p][k]));
+      end
+    end
+    port_run(items);
+    for (int p = 0; p < PHASES; p++) begin
+      for (int k = 0; k < taps; k++) begin
+        expected_masters[p][k] = sign_extend(longint'(masters[p][k]), 24);
+      end
+    end
+  endtask
+
+  // A COMMIT with its shadow load handed to the checker
+  static task automatic commit(string what);
+    transfer  item;
+    tap_set_t value;
+    shadow_load(taps, expected_masters, value);
+    port_transfer(1, ADDR_COMMAND, 1, 1, item);
+    void'(load_register(item.lo, item.hi, value, 0, what));
+    hold_release(item.hold_id);
+    expected_shadow = value;
+  endtask
+
+  static task automatic check_masters(string what);
+    int addresses [$];
+    int values [$];
+    for (int p = 0; p < PHASES; p++) begin
+      for (int k = 0; k < taps; k++) begin
+        addresses.push_back(ADDR_MASTER + tap_index(p, k));
+      end
+    end
+    reg_read_many(addresses, values);
+    foreach (addresses[i]) begin
+      int p;
+      int k;
+      p = (addresses[i] - ADDR_MASTER) / 4;
+      k = (addresses[i] - ADDR_MASTER) % 4;
+      if (values[i] != expected_masters[p][k]) begin
+        fail($sformatf("%s: MASTER[%0d] (p %0d, k %0d) read %0d, expected %0d", what, tap_index(p, k), p, k,
+                       values[i], expected_masters[p][k]));
+      end
+    end
+  endtask
+
+  static task automatic check_shadow(string what);
+    int addresses [$];
+    int values [$];
+    for (int p = 0; p < PHASES; p++) begin
+      for (int k = 0; k < taps; k++) begin
+        addresses.push_back(ADDR_SHADOW + tap_index(p, k));
+      end
+    end
+    reg_read_many(addresses, values);
+    foreach (addresses[i]) begin
+      int p;
+      int k;
+      p = (addresses[i] - ADDR_SHADOW) / 4;
+      k = (addresses[i] - ADDR_SHADOW) % 4;
+      if (values[i] != expected_shadow[p][k]) begin
+        fail($sformatf("%s: SHADOW[%0d] read %0d, expected %0d", what, tap_index(p, k), values[i],
+                       expected_shadow[p][k]));
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // Buffers
+  // ===========================================================================
+
+  static task automatic read_word(input int buffer, input int word, output logic [127:0] value);
+    transfer items [$];
+    items.push_back(make_transfer(1, ADDR_BUF_ADDR, (buffer << 8) | word));
+    for (int lane = 0; lane < 4; lane++) begin
+      items.push_back(make_transfer(0, ADDR_BUF_DATA + lane, 0));
+    end
+    port_run(items);
+    for (int lane = 0; lane < 4; lane++) begin
+      value[32 * lane +: 32] = items[1 + lane].rdata;
+    end
+  endtask
+
+  static function automatic logic [127:0] pack_samples(input sample_set_t samples, input int word);
+    logic [127:0] value;
+    for (int p = 0; p < PHASES; p++) begin
+      value[16 * p +: 16] = samples[8 * word + p][15:0];
+    end
+    return value;
+  endfunction
+
+  static function automatic string buffer_name(int buffer);
+    case (buffer)
+      BUFFER_SNAP0:  return "u_snap0";
+      BUFFER_SNAP1:  return "u_snap1";
+      BUFFER_ERROR:  return "u_error";
+      default:       return "u_regressor";
+    endcase
+  endfunction
+
+  static task automatic check_word(int buffer, int word, logic [127:0] expected, string what);
+    logic [127:0] value;
+    read_word(buffer, word, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: %s word %0d read %h, expected %h", what, buffer_name(buffer), word, value, expected));
+    end
+  endtask
+
+  // Words to read back: both ends, which hold the interior edges, and some others
+  static function automatic void pick_words(input int count, output int words [$]);
+    int fixed [6];
+    fixed = '{0, 1, 2, 253, 254, 255};
+    words.delete();
+    if (count >= BLOCK_LEN) begin
+      for (int w = 0; w < BLOCK_LEN; w++) begin
+        words.push_back(w);
+      end
+      return;
+    end
+    for (int i = 0; i < 6 && i < count; i++) begin
+      words.push_back(fixed[i]);
+    end
+    for (int i = 6; i < count; i++) begin
+      words.push_back(stimulus_random.range(3, 252));
+    end
+  endfunction
+
+  // ===========================================================================
+  // Adaptation
+  // ===========================================================================
+
+  static task automatic adapt_start(int step, int control);
+    transfer item;
+    tap_set_t value;
+    expected_step = step;
+    reg_write(ADDR_STEP, step);
+    reference_sums(taps, expected_masters, expected_references);
+    shadow_load(taps, expected_masters, value);
+    engine_horizon = checked_edge;
+    port_transfer(1, ADDR_CTRL, control, 1, item);
+    void'(load_register(item.lo, item.hi + start_load_margin, value, 0, "start-step shadow load"));
+    hold_release(item.hold_id);
+    expected_shadow = value;
+
+    // With FREEZE no capture starts, so the start step is the only load
+    if (control & CTRL_FREEZE) begin
+      engine_horizon = NEVER;
+    end else begin
+      irq_state = IRQ_WATCH;
+    end
+  endtask
+
+  // Clears ADAPT_EN while the engine waits, and lets the checker run free
+  static task automatic adapt_stop();
+    int status;
+    int tries;
+    reg_write(ADDR_CTRL, 0);
+    tries = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      tries++;
+      if (tries > 40) begin
+        fatal("engine still busy after ADAPT_EN was cleared while it waited");
+      end
+    end while (status & STATUS_BUSY);
+    if (irq_state == IRQ_RAISED) begin
+      fatal("an update armed a swap while the engine was being stopped");
+    end
+    irq_state      = IRQ_OFF;
+    engine_horizon = NEVER;
+  endtask
+
+  // Finds the bank that the engine reads and the output block that it holds,
+  // and computes the update from that block
+  static task automatic update_begin(input int snapshot_words, input bit capture_read, output update_context result);
+    int           bank_status;
+    int           generation;
+    int           words [$];
+    int           start;
+    int           match_count;
+    logic [127:0] first;
+    logic [127:0] second;
+    tap_set_t     masters_before;
+
+    result = new();
+    result.capture_read = 0;
+    start = clk_edges;
+
+    // Bank in use
+    do begin
+      reg_read(ADDR_BANK_STATUS, bank_status);
+      if (capture_read && !result.capture_read && (bank_status & 'h202) != 0) begin
+        result.capture_bank = (bank_status & 'h002) ? 0 : 1;
+        read_word(result.capture_bank, 0, result.capture_word);
+        result.capture_read = 1;
+      end
+      if (clk_edges - start > 40000) begin
+        fatal($sformatf("the engine took no snapshot (BANK_STATUS %h)", bank_status));
+      end
+    end while ((bank_status & 'h404) == 0);
+    if ((bank_status & 'h404) == 'h404) begin
+      fail($sformatf("BANK_STATUS %h shows both banks read by the engine", bank_status));
+    end
+    result.bank      = (bank_status & 'h004) ? 0 : 1;
+    result.tag       = (bank_status >> (16 + 8 * result.bank)) & 'hFF;
+    result.seen_edge = clk_edges;
+
+    reg_observe(ADDR_GENERATION, OBSERVE_GENERATION, 0, "GENERATION during the passes", generation);
+    if ((generation & 'hFF) != result.tag) begin
+      fail($sformatf("engine reads bank %0d with tag %0d while GENERATION is %0d", result.bank, result.tag,
+                     generation & 'hFF));
+    end
+
+    // Which output block the snapshot holds
+    read_word(result.bank, 0, first);
+    read_word(result.bank, 1, second);
+    match_count = 0;
+    foreach (finished_blocks[i]) begin
+      if (finished_blocks[i].words[0] === first && finished_blocks[i].words[1] === second) begin
+        result.block = finished_blocks[i];
+        match_count++;
+      end
+    end
+    if (match_count > 1) begin
+      fatal($sformatf("%s words 0 and 1 match %0d output blocks", buffer_name(result.bank), match_count));
+    end
+    if (match_count == 0) begin
+      fatal($sformatf("%s words 0 and 1 (%h, %h) match no complete output block", buffer_name(result.bank),
+                      first, second));
+    end
+    check_generation_at(result.block.first_slot - 1, result.tag, "tag of the snapshot against the generation when its block reached the output");
+    if (result.capture_read && result.capture_bank == result.bank && result.capture_word !== first) begin
+      fail($sformatf("word 0 of %s read during its capture was %h, expected %h", buffer_name(result.bank),
+                     result.capture_word, first));
+    end
+
+    // Expected passes and update
+    for (int n = 0; n < SAMPLES; n++) begin
+      result.snapshot[n] = sign_extend(longint'(result.block.words[n / 8][16 * (n % 8) +: 16]), 16);
+    end
+    engine_passes(taps, result.snapshot, result.error, result.regressor, result.accumulators);
+    masters_before = expected_masters;
+    master_update(taps, masters_before, result.accumulators, expected_step, expected_references,
+                  result.masters_after);
+    shadow_load(taps, result.masters_after, result.shadow_after);
+    result.energy = 0;
+    for (int n = 0; n < SAMPLES; n++) begin
+      result.energy += longint'(result.error[n]) * longint'(result.error[n]);
+    end
+
+    // Rest of the snapshot
+    pick_words(snapshot_words, words);
+    foreach (words[i]) begin
+      if (words[i] > 1) begin
+        check_word(result.bank, words[i], result.block.words[words[i]], "snapshot");
+      end
+    end
+  endtask
+
+  static task automatic check_buffers(update_context result, int buffer_words, string what);
+    int words [$];
+    // The regressor is complete once pass 1 has run
+    wait_until_edge(result.seen_edge + 2 * SAMPLES + 400);
+    pick_words(buffer_words, words);
+    foreach (words[i]) begin
+      check_word(BUFFER_ERROR, words[i], pack_samples(result.error, words[i]), what);
+    end
+    foreach (words[i]) begin
+      check_word(BUFFER_REGRESSOR, words[i], pack_samples(result.regressor, words[i]), what);
+    end
+  endtask
+
+  static task automatic check_accumulators(update_context result, int count, string what);
+    int     addresses [$];
+    int     values [$];
+    int     found;
+    longint value;
+    found = 0;
+    for (int p = 0; p < PHASES && found < count; p++) begin
+      for (int k = 0; k < MAX_TAPS && found < count; k++) begin
+        addresses.push_back(ADDR_ACC_LO + tap_index(p, k));
+        addresses.push_back(ADDR_ACC_HI + tap_index(p, k));
+        found++;
+      end
+    end
+    reg_read_many(addresses, values);
+    for (int i = 0; i < addresses.size(); i += 2) begin
+      int p;
+      int k;
+      longint expected;
+      p = (addresses[i] - ADDR_ACC_LO) / 4;
+      k = (addresses[i] - ADDR_ACC_LO) % 4;
+      expected = (k < taps) ? result.accumulators[p][k] : 0;
+      value = (longint'(values[i + 1]) <<< 32) | longint'(unsigned'(values[i]));
+      if (value != expected) begin
+        fail($sformatf("%s: accumulator p %0d k %0d read %0d (ACC_HI %h, ACC_LO %h), expected %0d", what, p, k,
+                       value, values[i + 1], values[i], expected));
+      end
+      if (values[i + 1] != sign_extend(longint'(values[i + 1]), 8)) begin
+        fail($sformatf("%s: ACC_HI p %0d k %0d is %h, not sign-extended from 8 bits", what, p, k, values[i + 1]));
+      end
+    end
+  endtask
+
+  // Waits for the update's BLOCK_DONE interrupt, hands its shadow load to the
+  // checker and reads the engine's results back
+  static task automatic update_end(update_context result, input int control_after, input int accumulator_count,
+                            input int late_accumulators, input int buffer_words);
+    int start;
+    int status;
+    int c;
+    int lower;
+    int upper;
+
+    start = clk_edges;
+    while (irq_state != IRQ_RAISED) begin
+      @(negedge clk);
+      if (clk_edges - start > 20000) begin
+        fatal("no BLOCK_DONE interrupt after the passes");
+      end
+    end
+    c = irq_rise_cfg_edge;
+    result.arm_lo = cfg_index(c - 3) - 2;
+    result.arm_hi = cfg_index(c - 2);
+    void'(load_register(result.arm_lo, result.arm_hi, result.shadow_after, 0, "update shadow load"));
+    expected_masters = result.masters_after;
+    expected_shadow  = result.shadow_after;
+
+    if (control_after >= 0) begin
+      reg_write(ADDR_CTRL, control_after);
+    end
+    if (accumulator_count > 0) begin
+      check_accumulators(result, accumulator_count, "accumulators after the update");
+    end
+
+    reg_read(ADDR_STATUS, status);
+    if ((status & STATUS_BLOCK_DONE) == 0) begin
+      fail($sformatf("STATUS %h without BLOCK_DONE after the interrupt", status));
+    end
+    reg_write(ADDR_STATUS, STATUS_BLOCK_DONE);
+    irq_state = IRQ_CLEARING;
+
+    reg_read(ADDR_ADAPT_CYCLES, result.adapt_cycles);
+    last_adapt_cycles = result.adapt_cycles;
+    lower = result.arm_lo - (result.block.first_slot + 3);
+    upper = result.arm_hi - (result.block.first_slot - 2);
+    if (result.adapt_cycles < lower || result.adapt_cycles > upper) begin
+      fail($sformatf("ADAPT_CYCLES %0d, but the bench saw the block start at edge %0d and the swap armed at edges %0d to %0d",
+                     result.adapt_cycles, result.block.first_slot, result.arm_lo, result.arm_hi));
+    end
+    note($sformatf("update: bank %0d tag %0d, block from edge %0d, armed at %0d..%0d, ADAPT_CYCLES %0d, error energy %0d",
+                   result.bank, result.tag, result.block.first_slot, result.arm_lo, result.arm_hi,
+                   result.adapt_cycles, result.energy));
+
+    check_masters("masters after the update");
+    check_shadow("shadow after the update");
+    if (late_accumulators > 0) begin
+      check_accumulators(result, late_accumulators, "accumulators while the engine waits");
+    end
+    if (buffer_words > 0) begin
+      check_buffers(result, buffer_words, "buffers after the update");
+    end
+  endtask
+
+  // Mean correction holds the sum over phases of each offset at the start-step
+  // sums, to within the truncation of the shift by three
+  static task automatic check_mean(string what);
+    longint sums [MAX_TAPS];
+    reference_sums(taps, expected_masters, sums);
+    for (int k = 0; k < taps; k++) begin
+      if (expected_references[k] - sums[k] < 0 || expected_references[k] - sums[k] > 7) begin
+        fail($sformatf("%s: sum of masters of offset %0d is %0d, reference %0d", what, k, sums[k],
+                       expected_references[k]));
+      end
+    end
+  endtask

@@ -1,0 +1,349 @@
+// -----------------------------------------------------------------------------
+// timc_tb_resets.svh     resets alone and together across register transfers
+// -----------------------------------------------------------------------------
+
+  localparam int RST_N_CYCLES     = 16;
+  localparam int CFG_RST_N_CYCLES = 5;
+
+  typedef enum int {
+    RESET_CLK,
+    RESET_CFG,
+    RESET_BOTH
+  } reset_kind_t;
+
+  // Registers that a trial writes, with what software last wrote to them
+  static int reset_step;
+  static int reset_irq_mask;
+  static int reset_buf_addr;
+  static int reset_ctrl;
+
+  // Outcomes of the transfer in flight, by reset: performed before the reset,
+  // after it, or not at all
+  static int outcome_before [3];
+  static int outcome_after  [3];
+  static int outcome_lost   [3];
+
+  static function automatic string reset_name(reset_kind_t kind);
+    case (kind)
+      RESET_CLK: return "rst_n";
+      RESET_CFG: return "cfg_rst_n";
+      default:   return "rst_n and cfg_rst_n";
+    endcase
+  endfunction
+
+  static function automatic int register_field(int address, int value);
+    case (address)
+      ADDR_STEP:     return value & 'h3F;
+      ADDR_IRQ_MASK: return value & 'hF00;
+      ADDR_BUF_ADDR: return value & 'h3FF;
+      ADDR_CTRL:     return value & CTRL_FREEZE;
+      default:       return sign_extend(longint'(value), 24);
+    endcase
+  endfunction
+
+  static function automatic int expected_register(int address);
+    case (address)
+      ADDR_STEP:     return reset_step;
+      ADDR_IRQ_MASK: return reset_irq_mask;
+      ADDR_BUF_ADDR: return reset_buf_addr;
+      ADDR_CTRL:     return reset_ctrl;
+      default:       return expected_masters[(address - ADDR_MASTER) / 4][(address - ADDR_MASTER) % 4];
+    endcase
+  endfunction
+
+  static function automatic void set_register(int address, int value);
+    case (address)
+      ADDR_STEP:     reset_step     = value;
+      ADDR_IRQ_MASK: reset_irq_mask = value;
+      ADDR_BUF_ADDR: reset_buf_addr = value;
+      ADDR_CTRL:     reset_ctrl     = value;
+      default:       expected_masters[(address - ADDR_MASTER) / 4][(address - ADDR_MASTER) % 4] = value;
+    endcase
+  endfunction
+
+  static function automatic void clear_registers();
+    reset_step     = 0;
+    reset_irq_mask = 0;
+    reset_buf_addr = 0;
+    reset_ctrl     = 0;
+    clear_taps(expected_masters);
+    clear_taps(expected_shadow);
+  endfunction
+
+  static function automatic int trial_address();
+    case (stimulus_random.range(0, 4))
+      0:       return ADDR_STEP;
+      1:       return ADDR_IRQ_MASK;
+      2:       return ADDR_BUF_ADDR;
+      3:       return ADDR_CTRL;
+      default: return ADDR_MASTER + tap_index(stimulus_random.range(0, PHASES - 1), stimulus_random.range(0, taps - 1));
+    endcase
+  endfunction
+
+  // CTRL is written with FREEZE alone, so that no write starts the engine
+  static task automatic write_register(int address, int value);
+    if (address == ADDR_CTRL) begin
+      value = value & CTRL_FREEZE;
+    end
+    reg_write(address, value);
+    set_register(address, register_field(address, value));
+  endtask
+
+  // Random contents of the software registers and of the datapath
+  static task automatic random_start_state();
+    int addresses [5];
+    addresses = '{ADDR_STEP, ADDR_IRQ_MASK, ADDR_BUF_ADDR, ADDR_CTRL, ADDR_MASTER};
+    foreach (addresses[i]) begin
+      int address;
+      address = addresses[i];
+      if (addresses[i] == ADDR_MASTER) begin
+        address = ADDR_MASTER + tap_index(stimulus_random.range(0, PHASES - 1), stimulus_random.range(0, taps - 1));
+      end
+      write_register(address, port_random.next());
+    end
+    stream_mode     = (stimulus_random.range(0, 2) == 0) ? STREAM_GAPS : STREAM_ON;
+    gap_probability = 0.4;
+  endtask
+
+  // Every register after rst_n, except one that a transfer in flight may
+  // have written after the reset
+  static task automatic check_all_reset(int skip_address, string what);
+    int addresses [$];
+    int values [$];
+    int expected;
+    addresses = '{ADDR_ID, ADDR_TAPS, ADDR_CTRL, ADDR_STEP, ADDR_STATUS, ADDR_IRQ_MASK, ADDR_GENERATION,
+                  ADDR_ADAPT_CYCLES, ADDR_BUF_ADDR, ADDR_BANK_STATUS};
+    for (int i = 0; i < 32; i++) begin
+      addresses.push_back(ADDR_MASTER + i);
+      addresses.push_back(ADDR_SHADOW + i);
+      addresses.push_back(ADDR_ACC_LO + i);
+      addresses.push_back(ADDR_ACC_HI + i);
+    end
+    reg_read_many(addresses, values);
+    foreach (addresses[i]) begin
+      if (addresses[i] == skip_address) begin
+        continue;
+      end
+      expected = 0;
+      if (addresses[i] == ADDR_ID) begin
+        expected = ID_VALUE;
+      end
+      if (addresses[i] == ADDR_TAPS) begin
+        expected = taps;
+      end
+      if (addresses[i] == ADDR_STATUS) begin
+        values[i] = values[i] & ~STATUS_SWAP_DONE;
+      end
+      if (values[i] != expected) begin
+        fail($sformatf("%s: address %h reads %h, reset value %h", what, addresses[i], values[i], expected));
+      end
+    end
+  endtask
+
+  // One reset, asserted `offset` cfg_clk cycles after a transfer is raised
+  static task automatic reset_trial(reset_kind_t kind, bit write, int offset, bit full_check);
+    transfer item;
+    transfer follow;
+    int      address;
+    int      old_value;
+    int      new_value;
+    int      value;
+    int      raise_edge;
+    int      assert_edge;
+    bit      clk_reset;
+    bit      cfg_reset;
+    bit      held_off;
+    string   what;
+
+    clk_reset = (kind != RESET_CFG);
+    cfg_reset = (kind != RESET_CLK);
+    random_start_state();
+    wait_cfg(port_random.range(2, 6));
+
+    address   = trial_address();
+    old_value = expected_register(address);
+    new_value = register_field(address, port_random.next());
+    what      = $sformatf("%s at cfg_clk cycle %0d of a %s of %h", reset_name(kind), offset,
+                          write ? "write" : "read", address);
+
+    // Reset ahead of the request, or the request ahead of the reset
+    item = make_transfer(write, address, new_value);
+    if (offset < 0) begin
+      if (clk_reset) begin
+        rst_pulse_left = RST_N_CYCLES;
+      end
+      if (cfg_reset) begin
+        cfg_rst_pulse_left = CFG_RST_N_CYCLES;
+      end
+      assert_edge = cfg_edges;
+      wait_cfg(-offset);
+      port_queue.push_back(item);
+      if (cfg_reset) begin
+        item.aborted = 1;
+        item.done    = 1;
+        port_queue.delete(port_queue.size() - 1);
+      end
+    end else begin
+      port_queue.push_back(item);
+      while (!item.raised) begin
+        @(negedge cfg_clk);
+      end
+      raise_edge = item.raise_cfg_edge;
+      while (cfg_edges < raise_edge + offset) begin
+        @(negedge cfg_clk);
+      end
+      if (clk_reset) begin
+        rst_pulse_left = RST_N_CYCLES;
+      end
+      if (cfg_reset) begin
+        cfg_rst_pulse_left = CFG_RST_N_CYCLES;
+      end
+      assert_edge = cfg_edges;
+    end
+
+    // The first request after each reset, in its first cycle
+    follow = make_transfer(0, ADDR_ID, 0);
+    if (cfg_reset) begin
+      release_transfer = follow;
+      while (!follow.raised) begin
+        @(negedge cfg_clk);
+      end
+      if (!cfg_seen_cfg_rst[(follow.raise_cfg_edge + 1) % CFG_RING] || cfg_seen_cfg_rst[follow.raise_cfg_edge % CFG_RING]) begin
+        fatal($sformatf("%s: bench raised the first request after cfg_rst_n at cfg_clk edge %0d, not with the release",
+                        what, follow.raise_cfg_edge));
+      end
+    end else begin
+      while (rst_pulse_left > 0 || !rst_n) begin
+        @(negedge clk);
+      end
+      port_queue.push_back(follow);
+    end
+    while (!follow.done) begin
+      @(negedge clk);
+    end
+    if (follow.aborted || follow.rdata != ID_VALUE) begin
+      fail($sformatf("%s: first request after the reset read ID as %h", what, follow.rdata));
+    end
+    while (!item.done) begin
+      @(negedge clk);
+    end
+
+    // A request raised while rst_n held the bridge off is performed after it
+    held_off = clk_reset && (offset < 0);
+
+    // Outcome of the transfer in flight
+    if (clk_reset) begin
+      clear_registers();
+    end
+    if (item.aborted) begin
+      if (write) begin
+        reg_read(address, value);
+        if (value != new_value && value != expected_register(address)) begin
+          fail($sformatf("%s: register reads %h, neither the written %h nor %h", what, value, new_value,
+                         expected_register(address)));
+        end
+        if (value == new_value && new_value != expected_register(address)) begin
+          outcome_after[kind]++;
+        end else begin
+          outcome_lost[kind]++;
+        end
+        set_register(address, value);
+      end else begin
+        outcome_lost[kind]++;
+      end
+    end else begin
+      if (!write && item.rdata != old_value && !(clk_reset && item.rdata == 0)) begin
+        fail($sformatf("%s: read returned %h, neither %h from before nor the reset value", what, item.rdata,
+                       old_value));
+      end
+      if (!write && held_off && item.rdata != 0) begin
+        fail($sformatf("%s: read raised during the reset returned %h", what, item.rdata));
+      end
+      if (write) begin
+        reg_read(address, value);
+        if (value != new_value && !(clk_reset && value == 0)) begin
+          fail($sformatf("%s: register reads %h after the write of %h", what, value, new_value));
+        end
+        if (held_off && value != new_value) begin
+          fail($sformatf("%s: write raised during the reset was lost", what));
+        end
+        set_register(address, value);
+      end
+      if (write ? (value == new_value) : (item.rdata == 0 && old_value != 0)) begin
+        outcome_after[kind]++;
+      end else begin
+        outcome_before[kind]++;
+      end
+    end
+
+    if (clk_reset && full_check) begin
+      check_all_reset(write ? address : -1, what);
+    end
+
+    // The other software registers
+    reg_expect(ADDR_STEP, reset_step, {what, ", STEP"});
+    reg_expect(ADDR_IRQ_MASK, reset_irq_mask, {what, ", IRQ_MASK"});
+    reg_expect(ADDR_BUF_ADDR, reset_buf_addr, {what, ", BUF_ADDR"});
+    reg_expect(ADDR_CTRL, reset_ctrl, {what, ", CTRL"});
+  endtask
+
+  // A reset that meets the engine in its passes
+  static task automatic reset_during_passes();
+    update_context result;
+    tap_set_t      masters;
+    signal_tones(2000.0);
+    signal_mismatch(1.0);
+    reg_write(ADDR_IRQ_MASK, STATUS_BLOCK_DONE);
+    calibrated_masters(masters);
+    write_masters(masters);
+    adapt_start(12, CTRL_ADAPT_EN);
+    update_begin(2, 0, result);
+    wait_clk(port_random.range(0, 400));
+    rst_pulse_left = RST_N_CYCLES;
+    wait_clk(RST_N_CYCLES + 4);
+    irq_state      = IRQ_OFF;
+    engine_horizon = NEVER;
+    clear_registers();
+    wait_clk(40);
+    check_all_reset(-1, "rst_n during the passes");
+    signal_kind = SIGNAL_RANDOM;
+  endtask
+
+  static task automatic test_resets();
+    int trial;
+    signal_kind  = SIGNAL_RANDOM;
+    random_limit = 8192;
+    stream_mode  = STREAM_ON;
+    bench_reset();
+    read_taps();
+    clear_registers();
+    for (int kind = RESET_CLK; kind <= RESET_BOTH; kind++) begin
+      outcome_before[kind] = 0;
+      outcome_after[kind]  = 0;
+      outcome_lost[kind]   = 0;
+    end
+    check_all_reset(-1, "after power-up reset");
+
+    reset_during_passes();
+
+    // Each reset asserted in each cfg_clk cycle around a transfer
+    trial = 0;
+    for (int kind = RESET_CLK; kind <= RESET_BOTH; kind++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int offset = -2; offset <= 8; offset++) begin
+          reset_trial(reset_kind_t'(kind), write, offset, (offset == 3) || (offset == -1));
+          trial++;
+        end
+      end
+    end
+    note($sformatf("%0d reset trials", trial));
+    for (int kind = RESET_CLK; kind <= RESET_BOTH; kind++) begin
+      note($sformatf("%s: transfer in flight performed before the reset %0d, after it %0d, not at all %0d",
+                     reset_name(reset_kind_t'(kind)), outcome_before[kind], outcome_after[kind], outcome_lost[kind]));
+    end
+    if (outcome_after[RESET_CLK] == 0 || outcome_before[RESET_CLK] == 0) begin
+      fail("the rst_n sweep did not meet transfers both before and after their access");
+    end
+    wait_clk(200);
+    finish_run();
+  endtask
