@@ -38,7 +38,7 @@ export PLATFORM_DIR
 # The database that CI places and hands to the early sign-off run.
 EARLY_DB     ?= $(BUILD)/3_2_scan_stitch.odb
 
-.PHONY: all synth floorplan place ci-flow ci-report check-floorplan early pin-access report image clean-flow
+.PHONY: all synth floorplan place cts route final gds signoff ci-flow ci-report check-floorplan early pin-access report report-clock image clean-flow
 
 all: place
 
@@ -85,6 +85,75 @@ $(BUILD)/3_3_detail_place.odb: $(BUILD)/3_2_scan_stitch.odb flow/detail_place.tc
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_3_detail_place.log
 
 # ==============================================================================
+# Clock tree
+# ==============================================================================
+
+cts: $(BUILD)/4_2_cts_repair.odb
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_3_detail_place.odb flow/cts.tcl flow/constraints.tcl $(SDC)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
+
+$(BUILD)/4_2_cts_repair.odb: $(BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/constraints.tcl $(SDC)
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/4_2_cts_repair.log
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+route: $(BUILD)/5_2_detail_route.odb
+
+$(BUILD)/5_1_global_route.odb: $(BUILD)/4_2_cts_repair.odb flow/global_route.tcl flow/constraints.tcl $(SDC)
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
+
+$(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
+
+# ==============================================================================
+# Final database and GDS
+# ==============================================================================
+
+final: $(BUILD)/6_final.odb
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.odb: $(BUILD)/5_2_detail_route.odb flow/final.tcl
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+
+# KLayout reads the DEF with the platform's layer map, which its technology
+# file holds. The LEF paths in that file count from the DEF's folder.
+CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CELL_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $< --output $@ --lef-files $(CELL_LEFS) --reference-dir $(BUILD)
+
+# The platform ships no layout of the SRAM, so it stays an empty cell.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY=fakeram_256x128 $(PINNED) klayout -zz \
+	  -rd design_name=timc \
+	  -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file="" \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+signoff: $(BUILD)/6_final.gds $(BUILD)/1_synth.v
+	signoff run signoff/timc.toml
+
+# ==============================================================================
 # Checks for CI
 # ==============================================================================
 
@@ -115,10 +184,54 @@ report: $(BUILD)/3_3_detail_place.odb
 	  TIMC_MODE=$$mode $(OPENROAD) flow/report_place.tcl 2>&1 | tee $(LOGS)/report_place_$$mode.log || exit 1; \
 	done
 
-image: runs/timc_placed.png
+report-clock: $(BUILD)/5_1_global_route.odb
+	TIMC_REPORT_DB=5_1_global_route.odb $(OPENROAD) flow/report_clock.tcl 2>&1 | tee $(LOGS)/report_clock.log
+
+image: runs/timc_placed.png runs/timc_routed.png
+
+GUI          := $(PINNED) xvfb-run -a -s "-screen 0 1600x1000x24" openroad -no_init -no_splash -gui
 
 runs/timc_placed.png: $(BUILD)/3_3_detail_place.odb flow/save_image.tcl
-	$(PINNED) xvfb-run -a -s "-screen 0 1600x1000x24" openroad -no_init -no_splash -gui flow/save_image.tcl
+	TIMC_IMAGE_DB=3_3_detail_place.odb TIMC_IMAGE=timc_placed.png $(GUI) flow/save_image.tcl
+
+runs/timc_routed.png: $(BUILD)/6_final.odb flow/save_image.tcl
+	TIMC_IMAGE_DB=6_final.odb TIMC_IMAGE=timc_routed.png $(GUI) flow/save_image.tcl
 
 clean-flow:
-	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/scan_chains.txt
+	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/klayout.lyt $(BUILD)/scan_chains.txt
+
+# ==============================================================================
+# Own checks of the targets that signoff does not measure
+# ==============================================================================
+
+TARGET_NETLIST ?= $(BUILD)/1_synth.v
+TARGET_SPEF    ?=
+TARGET_DB      ?= $(TARGET_NETLIST)
+
+.PHONY: xcheck vt-mix clock-gating power-ratios targets bench ci
+
+xcheck:
+	scripts/xcheck.sh
+
+vt-mix: $(TARGET_DB)
+	scripts/vt_mix.sh $(TARGET_DB)
+
+clock-gating: $(TARGET_NETLIST)
+	scripts/clock_gating.sh $(TARGET_NETLIST)
+
+power-ratios: $(TARGET_NETLIST)
+	scripts/power_ratios.sh $(TARGET_NETLIST) $(TARGET_SPEF)
+
+targets: vt-mix clock-gating power-ratios
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+# The testbench on the RTL with its mutants, the flow through global
+# placement with its checks, the early sign-off run on the placed database,
+# and the four-state check after reset.
+bench:
+	signoff run signoff/timc.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci
+
+ci: bench ci-flow early xcheck

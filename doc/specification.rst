@@ -483,8 +483,8 @@ stays at or below 85% of full load. The synthesized counts are listed below
 TAPS   Cells   Area (um2)   Block time (cycles)    Block time less 2,048
                                                    per tap above 3
 =====  ======  ===========  =====================  ======================
-3      40,345  10,928       8,546                  8,546
-4      49,756  12,160       10,617                 8,569
+3      40,761  10,975       8,546                  8,546
+4      49,810  12,175       10,617                 8,569
 =====  ======  ===========  =====================  ======================
 
 TAPS = 4 comes nearest the planned size and keeps the block time within the
