@@ -56,9 +56,11 @@ sampled at edge *E* appears at the DDC's edge *E* + 6, so the latency is 6
 cycles, and ``ddc_valid`` follows ``adc_valid`` exactly 6 cycles later. While
 ``ddc_valid`` is low, ``ddc_data`` holds the last corrected vector.
 
-During ``rst_n`` and for two cycles after the synchronized reset releases,
-``adc_valid`` is ignored, and ``ddc_valid`` is low from the third edge after
-``rst_n`` is sampled low.
+``adc_valid`` is ignored from the third edge at which ``rst_n`` is sampled low
+until the second edge at which it is sampled high again. The first vector
+accepted after the reset is the one sampled at that second edge. ``ddc_valid``
+is low from the third edge after ``rst_n`` is sampled low, and ``ddc_data``
+holds its value through the reset.
 
 3. Register port
 ----------------
@@ -134,7 +136,10 @@ Address         Name            Access  Content
 ==============  ==============  ======  ===================================================
 
 STATUS holds the bits listed below. Writing 1 to a sticky bit clears it, and
-writing 0 leaves it.
+writing 0 leaves it. Unused bits of every register, and COMMAND, read as 0. A
+STATUS write and a COMMAND write act at the same clk edge after the request
+is seen, and BLOCK_DONE is set within three clk edges of the update's shadow
+load.
 
 =====  ===============  ======  ==========================================================
 Bit    Name             Kind    Set when
@@ -158,7 +163,8 @@ set. It follows the status by three ``cfg_clk`` edges.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write to MASTER[i] and a COMMIT are accepted only while ``ADAPT_EN`` is clear
-and ``ENGINE_BUSY`` is clear. Otherwise they have no effect and set
+and ``ENGINE_BUSY`` is clear. A write to an index with k of TAPS or more has no
+effect and is not counted as refused. Otherwise they have no effect and set
 WRITE_REFUSED, and the transfer is acknowledged as usual. A tap value *c* is
 written as *c* times 2^12. A COMMIT loads the shadow bank from the masters in
 one cycle and arms the swap, which fires at the end of the block in progress

@@ -174,7 +174,9 @@ The sum of |h| is 1,022, which is below 2^10, so the filter's output scaled by
     filt(s)[n] = sat16( (sum_j h[j] * s[n + j] + 512) >> 10 )
 
 with an arithmetic shift, so the result rounds half up and saturates to 16
-bits. The engine computes it with constant multipliers, one output a cycle.
+bits. Because the sum of |h| is below 2^10, the saturation can never act, and
+the engine implements none. The engine computes the filter with constant
+multipliers, one output a cycle.
 
 3.4 Passes
 ~~~~~~~~~~
