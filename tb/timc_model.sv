@@ -269,7 +269,6 @@ package timc_model_pkg;
     int       block_index;
     bit       stage1_valid;
     int       stage1_index;
-    int       last_swap_edge;
     int       swap_history [$];
     int       history_from;
     int       loads_pending [$];
@@ -302,7 +301,6 @@ package timc_model_pkg;
       block_index    = 0;
       stage1_valid   = 0;
       stage1_index   = 0;
-      last_swap_edge = -1000;
     endfunction
 
     function timc_tap_state copy();
@@ -316,7 +314,6 @@ package timc_model_pkg;
       other.block_index    = block_index;
       other.stage1_valid   = stage1_valid;
       other.stage1_index   = stage1_index;
-      other.last_swap_edge = last_swap_edge;
       other.swap_history   = swap_history;
       other.history_from   = history_from;
       other.loads_pending  = loads_pending;
@@ -403,7 +400,6 @@ package timc_model_pkg;
         active         = shadow;
         armed          = 0;
         generation     = (generation + 1) % 256;
-        last_swap_edge = edge_index;
         swap_history.push_back(edge_index);
       end
 

@@ -239,10 +239,6 @@ module timc_tb;
     cfg_seen_cfg_rst[cfg_edges % CFG_RING] = cfg_rst_n;
   end
 
-  function automatic longint now_units();
-    return longint'($realtime * 1.0e4 + 0.5);
-  endfunction
-
   // Index of the first clk edge after a time
   function automatic int clk_edge_after(longint time_units);
     return int'((time_units + clk_half_units - 1) / (2 * clk_half_units)) + 1;

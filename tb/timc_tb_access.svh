@@ -129,9 +129,3 @@
       @(negedge clk);
     end
   endtask
-
-  // Edges remaining until the last vector of the present block, with valid
-  // every cycle from now
-  static function automatic int edges_to_block_end();
-    return (BLOCK_LEN - 1 - input_block_index) + clk_edges + 1;
-  endfunction

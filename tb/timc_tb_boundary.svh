@@ -2,13 +2,6 @@
 // timc_tb_boundary.svh     register accesses placed at a swap edge
 // -----------------------------------------------------------------------------
 
-  // A request raised while the bridge is idle is taken at the next cfg_clk
-  // edge C0, and the clk side acts a fixed number of clk edges after the first
-  // clk edge that follows C0. Each trial raises one request, then places the
-  // last vector of the block so that the swap edge falls `offset` clk edges
-  // after that first edge. Sweeping the offset finds the fixed latency from
-  // the outcome, and the rules of the swap edge are checked against it.
-
   typedef enum int {
     TRIAL_COMMIT,
     TRIAL_COMMIT_ARMED,
@@ -28,7 +21,7 @@
   endfunction
 
   // Changes one master, so that every commit gives the datapath new taps
-  static task automatic nudge_master();
+  static task automatic change_one_master();
     int p;
     int k;
     p = stimulus_random.range(0, PHASES - 1);
@@ -37,7 +30,11 @@
     reg_write(ADDR_MASTER + tap_index(p, k), expected_masters[p][k]);
   endtask
 
-  // One trial; returns 1 when the access acted before the swap edge
+  // One trial. The request is raised while the bridge is idle, so it is taken
+  // at the next cfg_clk edge C0 and acts a fixed number of clk edges after the
+  // first clk edge that follows C0. The last vector of the block is then
+  // placed so that the swap edge falls `offset` edges after that first edge.
+  // Returns 1 when the access acted before the swap edge.
   static task automatic boundary_trial(input trial_kind_t kind, input int offset, output bit before_swap);
     transfer  item;
     tap_set_t value;
@@ -56,11 +53,11 @@
       reg_write(ADDR_STATUS, STATUS_SWAP_DONE);
     end
     if (kind != TRIAL_COMMIT) begin
-      nudge_master();
+      change_one_master();
       commit("arming commit");
     end
     if (kind == TRIAL_COMMIT || kind == TRIAL_COMMIT_ARMED) begin
-      nudge_master();
+      change_one_master();
     end
     reg_observe(ADDR_GENERATION, OBSERVE_GENERATION, 0, "GENERATION before a trial", generation);
     generation = generation & 'hFF;

@@ -40,12 +40,12 @@
   int            hold_count;
   int            engine_horizon;
 
-  timc_tap_state worlds [$];
+  timc_tap_state histories [$];
   int            checked_edge;
   int            checker_start;
   bit            checker_on;
   int            vectors_checked;
-  int            world_peak;
+  int            history_peak;
 
   vector_t       effective_input [RING];
 
@@ -59,9 +59,9 @@
     checker_start     = NEVER;
     checker_on        = 0;
     vectors_checked   = 0;
-    world_peak        = 1;
+    history_peak        = 1;
     first = new();
-    worlds.push_back(first);
+    histories.push_back(first);
     for (int i = 0; i < RING; i++) begin
       for (int p = 0; p < PHASES; p++) begin
         effective_input[i][p] = 0;
@@ -96,8 +96,8 @@
     if (lo <= checked_edge) begin
       fatal($sformatf("%s registered at edge %0d after the checker passed it", what, lo));
     end
-    foreach (worlds[w]) begin
-      worlds[w].loads_pending.push_back(load_count);
+    foreach (histories[w]) begin
+      histories[w].loads_pending.push_back(load_count);
     end
     return load_count;
   endfunction
@@ -232,12 +232,12 @@
     end
 
     // Branch each history on the loads that may fall on this edge
-    foreach (worlds[w]) begin
+    foreach (histories[w]) begin
       int pending [$];
       variants.delete();
-      worlds[w].apply_load = 0;
-      variants.push_back(worlds[w]);
-      pending = worlds[w].loads_pending;
+      histories[w].apply_load = 0;
+      variants.push_back(histories[w]);
+      pending = histories[w].loads_pending;
       foreach (pending[i]) begin
         id           = pending[i];
         event_record = loads[id];
@@ -335,11 +335,11 @@
     if (expect_valid && e >= checker_start) begin
       vectors_checked++;
     end
-    worlds = variants;
-    if (worlds.size() > world_peak) begin
-      world_peak = worlds.size();
+    histories = variants;
+    if (histories.size() > history_peak) begin
+      history_peak = histories.size();
     end
-    if (worlds.size() > 64) begin
+    if (histories.size() > 64) begin
       fatal("too many open tap histories");
     end
 
@@ -372,9 +372,9 @@
     for (int i = 0; i < observations.size(); i++) begin
       item = observations[i];
       if (e >= item.lo - 1 && e <= item.hi) begin
-        foreach (worlds[w]) begin
-          if (observation_holds(worlds[w], item)) begin
-            worlds[w].observations[item.id] = 1;
+        foreach (histories[w]) begin
+          if (observation_holds(histories[w], item)) begin
+            histories[w].observations[item.id] = 1;
           end
         end
       end
@@ -385,17 +385,17 @@
         continue;
       end
       survivors.delete();
-      foreach (worlds[w]) begin
-        if (worlds[w].observations.exists(item.id)) begin
-          worlds[w].observations.delete(item.id);
-          survivors.push_back(worlds[w]);
+      foreach (histories[w]) begin
+        if (histories[w].observations.exists(item.id)) begin
+          histories[w].observations.delete(item.id);
+          survivors.push_back(histories[w]);
         end
       end
       if (survivors.size() == 0) begin
         fatal($sformatf("%s: read %0d between edges %0d and %0d fits no tap history that matches the outputs",
                         item.what, item.value, item.lo, item.hi));
       end
-      worlds = survivors;
+      histories = survivors;
       observations.delete(i);
       i--;
     end
@@ -407,10 +407,10 @@
     timc_tap_state survivors [$];
     int            unknown;
     unknown = 0;
-    foreach (worlds[w]) begin
-      if (worlds[w].generation_at(edge_index) == value) begin
-        survivors.push_back(worlds[w]);
-      end else if (worlds[w].generation_at(edge_index) < 0) begin
+    foreach (histories[w]) begin
+      if (histories[w].generation_at(edge_index) == value) begin
+        survivors.push_back(histories[w]);
+      end else if (histories[w].generation_at(edge_index) < 0) begin
         unknown++;
       end
     end
@@ -419,19 +419,8 @@
     end
     if (survivors.size() == 0) begin
       fatal($sformatf("%s: generation after edge %0d was %0d in every history, read %0d", what, edge_index,
-                      worlds[0].generation_at(edge_index), value));
+                      histories[0].generation_at(edge_index), value));
     end
-    worlds = survivors;
+    histories = survivors;
   endfunction
 
-  // Every open history agrees on the generation
-  function automatic int settled_generation();
-    int value;
-    value = worlds[0].generation;
-    foreach (worlds[w]) begin
-      if (worlds[w].generation != value) begin
-        return -1;
-      end
-    end
-    return value;
-  endfunction

@@ -307,6 +307,50 @@
     end
   endtask
 
+  // With valid in every cycle the capture unit fills the other bank with the
+  // next block while the engine reads, tagged with the same generation
+  static task automatic check_other_bank(update_context result, string what, bit read_back = 1);
+    int           bank_status;
+    int           other;
+    int           state;
+    int           tag;
+    logic [127:0] first;
+    logic [127:0] last;
+    block_record  next_block;
+
+    other = 1 - result.bank;
+    reg_read(ADDR_BANK_STATUS, bank_status);
+    state = (bank_status >> (8 * other)) & 7;
+    tag   = (bank_status >> (16 + 8 * other)) & 'hFF;
+    if (((bank_status >> (8 * result.bank)) & 4) == 0) begin
+      fail($sformatf("%s: BANK_STATUS %h, %s no longer read by the engine", what, bank_status,
+                     buffer_name(result.bank)));
+    end
+    if (state != 1 || tag != result.tag) begin
+      fail($sformatf("%s: BANK_STATUS %h, expected %s full with tag %0d", what, bank_status, buffer_name(other),
+                     result.tag));
+      return;
+    end
+
+    next_block = null;
+    foreach (finished_blocks[i]) begin
+      if (finished_blocks[i].first_slot == result.block.first_slot + BLOCK_LEN) begin
+        next_block = finished_blocks[i];
+      end
+    end
+    if (next_block == null) begin
+      fail($sformatf("%s: no complete block followed the engine's block", what));
+      return;
+    end
+    result.other_block = next_block;
+    check_generation_at(next_block.first_slot - 1, tag, {what, ", tag of the other bank"});
+    if (!read_back) begin
+      return;
+    end
+    check_word(other, 0, next_block.words[0], what);
+    check_word(other, BLOCK_LEN - 1, next_block.words[BLOCK_LEN - 1], what);
+  endtask
+
   static task automatic check_accumulators(update_context result, int count, string what);
     int     addresses [$];
     int     values [$];
@@ -369,6 +413,9 @@
     if (accumulator_count > 0) begin
       check_accumulators(result, accumulator_count, "accumulators after the update");
     end
+    if (result.check_kept_bank && result.bank == 0) begin
+      check_kept_bank(result);
+    end
 
     reg_read(ADDR_STATUS, status);
     if ((status & STATUS_BLOCK_DONE) == 0) begin
@@ -379,6 +426,13 @@
 
     reg_read(ADDR_ADAPT_CYCLES, result.adapt_cycles);
     last_adapt_cycles = result.adapt_cycles;
+
+    // Passes of fixed length make every block time the same
+    if (first_adapt_cycles == 0) begin
+      first_adapt_cycles = result.adapt_cycles;
+    end else if (result.adapt_cycles != first_adapt_cycles) begin
+      fail($sformatf("ADAPT_CYCLES %0d, but %0d for an earlier update", result.adapt_cycles, first_adapt_cycles));
+    end
     lower = result.arm_lo - (result.block.first_slot + 3);
     upper = result.arm_hi - (result.block.first_slot - 2);
     if (result.adapt_cycles < lower || result.adapt_cycles > upper) begin
@@ -396,6 +450,39 @@
     end
     if (buffer_words > 0) begin
       check_buffers(result, buffer_words, "buffers after the update");
+    end
+  endtask
+
+  // After the swap the capture refills u_snap0 while u_snap1 still holds the
+  // block that check_other_bank recorded, now with a stale tag. The port must
+  // not touch u_snap1 before this read, because word 255 was the last one
+  // written and only a held write would change it. The refill of u_snap1
+  // reaches word 255 about 511 cycles after the swap.
+  static task automatic check_kept_bank(update_context result);
+    int           bank_status;
+    int           start;
+    logic [127:0] value;
+
+    if (result.other_block == null) begin
+      fail("kept bank: the bench holds no record of u_snap1");
+      return;
+    end
+    start = clk_edges;
+    do begin
+      reg_read(ADDR_BANK_STATUS, bank_status);
+      if (clk_edges - start > 2000) begin
+        fail($sformatf("kept bank: no capture into u_snap0 after the update (BANK_STATUS %h)", bank_status));
+        return;
+      end
+    end while ((bank_status & 'h006) == 0);
+    start = clk_edges;
+    read_word(BUFFER_SNAP1, BLOCK_LEN - 1, value);
+    if (clk_edges - start > BLOCK_LEN) begin
+      fail($sformatf("kept bank: read of u_snap1 took %0d cycles", clk_edges - start));
+    end
+    if (value !== result.other_block.words[BLOCK_LEN - 1]) begin
+      fail($sformatf("kept bank: u_snap1 word 255 read %h during the capture into u_snap0, expected %h", value,
+                     result.other_block.words[BLOCK_LEN - 1]));
     end
   endtask
 

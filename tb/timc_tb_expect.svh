@@ -11,6 +11,7 @@
   longint   expected_references [MAX_TAPS];
   int       expected_step;
   int       last_adapt_cycles;
+  int       first_adapt_cycles = 0;
   int       start_load_margin = 200;
 
   // ===========================================================================
@@ -37,4 +38,6 @@
     bit           capture_read;
     int           capture_bank;
     logic [127:0] capture_word;
+    block_record  other_block;
+    bit           check_kept_bank;
   endclass

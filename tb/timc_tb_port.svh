@@ -45,7 +45,7 @@
   bit          cfg_rst_n_drive;
   int          ack_excused_until;
   int          transfer_count;
-  bit          junk_when_idle;
+  bit          random_when_idle;
 
   irq_state_t  irq_state;
   int          irq_rise_cfg_edge;
@@ -59,7 +59,7 @@
     release_transfer   = null;
     ack_excused_until = 0;
     transfer_count    = 0;
-    junk_when_idle    = 1;
+    random_when_idle    = 1;
     irq_state         = IRQ_OFF;
     irq_rise_cfg_edge = 0;
     for (int i = 0; i < CFG_RING; i++) begin
@@ -169,7 +169,7 @@
       end
     endcase
 
-    if (port_state == PORT_IDLE && junk_when_idle) begin
+    if (port_state == PORT_IDLE && random_when_idle) begin
       reg_we    = port_random.range(0, 1);
       reg_addr  = port_random.range(0, 1023);
       reg_wdata = port_random.next();

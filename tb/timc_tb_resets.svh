@@ -309,6 +309,78 @@
     signal_kind = SIGNAL_RANDOM;
   endtask
 
+  // cfg_rst_n cuts off a BUF_DATA read that waits while the capture writes its
+  // bank. The read still completes in the clk domain, and the first request
+  // after the reset must get its own answer, never the buffer word.
+  static task automatic orphan_read_trial();
+    transfer  item;
+    transfer  follow;
+    tap_set_t masters;
+    int       bank_status;
+    int       filling;
+    int       start;
+    int       step;
+    string    what;
+
+    stream_mode = STREAM_ON;
+    step        = 13;
+    calibrated_masters(masters);
+    write_masters(masters);
+    adapt_start(step, CTRL_ADAPT_EN);
+
+    // A bank whose capture has at least 130 vectors left
+    start   = clk_edges;
+    filling = -1;
+    while (filling < 0) begin
+      reg_read(ADDR_BANK_STATUS, bank_status);
+      for (int bank = 0; bank < 2; bank++) begin
+        if (((bank_status >> (8 * bank)) & 'h002) != 0 && input_block_index < BLOCK_LEN - 130) begin
+          filling = bank;
+        end
+      end
+      if (clk_edges - start > 4000) begin
+        fatal($sformatf("orphan read: no capture to read against (BANK_STATUS %h)", bank_status));
+      end
+    end
+    reg_write(ADDR_BUF_ADDR, (filling << 8) | 77);
+    what = $sformatf("cfg_rst_n during a read of %s word 77 at block index %0d", buffer_name(filling),
+                     input_block_index);
+
+    item = make_transfer(0, ADDR_BUF_DATA + 1, 0);
+    port_queue.push_back(item);
+    while (!item.raised) begin
+      @(negedge cfg_clk);
+    end
+    wait_cfg(2);
+    if (input_block_index < 8) begin
+      fail($sformatf("%s: the capture ended before the reset", what));
+    end
+    cfg_rst_pulse_left = CFG_RST_N_CYCLES;
+
+    follow = make_transfer(0, ADDR_STEP, 0);
+    release_transfer = follow;
+    while (!follow.done || !item.done) begin
+      @(negedge clk);
+    end
+    if (!item.aborted) begin
+      fail($sformatf("%s: the read was acknowledged across the reset", what));
+    end
+    if (follow.aborted || follow.rdata != step) begin
+      fail($sformatf("%s: first request after the reset read STEP as %h, expected %h", what, follow.rdata, step));
+    end
+    reg_expect(ADDR_BUF_ADDR, (filling << 8) | 77, {what, ", BUF_ADDR"});
+    reg_expect(ADDR_ID, ID_VALUE, {what, ", ID"});
+
+    // rst_n ends the adaptation before the engine updates any master
+    rst_pulse_left = RST_N_CYCLES;
+    wait_clk(RST_N_CYCLES + 4);
+    irq_state      = IRQ_OFF;
+    engine_horizon = NEVER;
+    clear_registers();
+    wait_clk(40);
+    check_all_reset(-1, {what, ", then rst_n"});
+  endtask
+
   static task automatic test_resets();
     int trial;
     signal_kind  = SIGNAL_RANDOM;
@@ -325,6 +397,7 @@
     check_all_reset(-1, "after power-up reset");
 
     reset_during_passes();
+    orphan_read_trial();
 
     // Each reset asserted in each cfg_clk cycle around a transfer
     trial = 0;

@@ -157,7 +157,6 @@
   int  first_input_valid;
   int  first_output_valid;
   int  output_valid_count;
-  int  measure_from;
   int  measure_valid_count;
   bit  measuring;
 

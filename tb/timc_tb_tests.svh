@@ -85,6 +85,7 @@
     expect_model(shadow_of('h7FF7FF), 2047, "shadow of 0x7FF7FF");
     expect_model(shadow_of('h7FF800), 2047, "shadow of 0x7FF800");
     expect_model(shadow_of('h7FFFFF), 2047, "shadow of 0x7FFFFF");
+    expect_model(shadow_of('h7BF800), 1984, "shadow of 0x7BF800");
     expect_model(shadow_of(-'h800000), -2048, "shadow of -0x800000");
     expect_model(shadow_of(2047), 0, "shadow of 2047");
     expect_model(shadow_of(2048), 1, "shadow of 2048");
@@ -143,7 +144,7 @@
     wait_clk(40);
     checker_drain();
     note($sformatf("%0d output vectors checked, %0d register transfers, at most %0d open tap histories",
-                   vectors_checked, transfer_count, world_peak));
+                   vectors_checked, transfer_count, history_peak));
     $display("FIGURE cycles %0d", clk_edges);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -210,7 +211,7 @@
     int            window_to;
     real           rate;
 
-    junk_when_idle = 0;
+    random_when_idle = 0;
     signal_tones(2000.0);
     signal_mismatch(1.0);
     stream_mode = STREAM_ON;
@@ -226,6 +227,7 @@
     for (int round = 0; round < 3; round++) begin
       update_begin(4, round == 0, result);
       check_buffers(result, 3, "buffers during the passes");
+      check_other_bank(result, "bank filled during the passes");
       update_end(result, (round == 2) ? 0 : -1, 2, 0, 0);
     end
     measuring = 0;
@@ -252,7 +254,7 @@
   static task automatic test_partial();
     tap_set_t masters;
     int       window_from;
-    junk_when_idle = 0;
+    random_when_idle = 0;
     signal_tones(2000.0);
     signal_mismatch(1.0);
     stream_mode = STREAM_ON;
@@ -270,7 +272,7 @@
   static task automatic test_idle();
     tap_set_t masters;
     int       window_from;
-    junk_when_idle = 0;
+    random_when_idle = 0;
     signal_tones(2000.0);
     signal_mismatch(1.0);
     stream_mode = STREAM_ON;
@@ -348,9 +350,12 @@
     bench_reset();
     read_taps();
 
-    // Random taps, continuous stream
-    random_masters(1 << 23, masters);
-    commit_masters(masters, "random taps");
+    // Random taps, continuous stream, so that every multiplier meets every
+    // Booth digit
+    for (int round = 0; round < 24; round++) begin
+      random_masters(1 << 23, masters);
+      commit_masters(masters, "random taps");
+    end
     wait_clk(600);
 
     // Gaps, short bursts and single vectors, with a new tap set in most blocks
@@ -541,7 +546,7 @@
       end
     end
     write_masters(masters);
-    check_masters("masters written with junk above bit 23");
+    check_masters("masters written with random bits above bit 23");
     for (int p = 0; p < PHASES; p++) begin
       for (int k = taps; k < MAX_TAPS; k++) begin
         reg_write(ADDR_MASTER + tap_index(p, k), 'h0055_AA55);
@@ -670,6 +675,7 @@
       fail("the bench saw no capture in progress to read from");
     end
     check_buffers(result, 8, "buffers during the passes");
+    check_other_bank(result, "bank filled during the passes");
     update_end(result, 0, 4, 0, 0);
     adapt_stop();
     check_accumulators(result, 32, "accumulators with the engine idle");
@@ -702,8 +708,8 @@
     wait_input_index(6);
     commit("first of two commits in a block");
     first = expected_shadow;
-    nudge_master();
-    nudge_master();
+    change_one_master();
+    change_one_master();
     commit("second of two commits in a block");
     reg_observe(ADDR_STATUS, OBSERVE_ARMED, 0, "SWAP_ARMED after two commits", status);
     if ((status & STATUS_ARMED) == 0) begin
@@ -739,6 +745,22 @@
     wait_input_index(40);
     wait_clk(300);
 
+    // Masters just below the top of the range, one bit of 12 to 22 clear.
+    // The cleared bit rotates, so every tap's saturation compare sees each bit.
+    for (int rotation = 0; rotation < 11; rotation++) begin
+      clear_taps(masters);
+      for (int p = 0; p < PHASES; p++) begin
+        for (int k = 0; k < taps; k++) begin
+          masters[p][k] = ('h7FF800 | (((p + k + rotation) % 2) << 11)) &
+                          ~(1 << (12 + ((tap_index(p, k) + rotation) % 11)));
+        end
+      end
+      commit_masters(masters, "taps just below the top of the range");
+      check_shadow("shadow of masters just below the top of the range");
+      wait_input_index(40);
+    end
+    wait_clk(300);
+
     // Swap edge rules
     random_masters(1 << 23, masters);
     write_masters(masters);
@@ -763,6 +785,7 @@
     check_masters("masters after writes refused while ADAPT_EN is set");
     reg_write(ADDR_STATUS, STATUS_REFUSED);
     update_begin(4, 0, result);
+    check_other_bank(result, "bank filled during the passes");
     reg_write(ADDR_CTRL, 0);
     reg_write(ADDR_MASTER + 2, 55555);
     reg_write(ADDR_COMMAND, 1);
@@ -845,6 +868,11 @@
     adapt_start(11, CTRL_ADAPT_EN);
     for (int round = 0; round < 4; round++) begin
       update_begin(3, 0, result);
+      if (round < 3) begin
+        wait_clk(600);
+        check_other_bank(result, "bank kept for after the update", 0);
+        result.check_kept_bank = 1;
+      end
       update_end(result, (round == 3) ? 0 : -1, 0, 0, 0);
       energy.push_back(result.energy);
       check_mean("converging taps");
@@ -922,21 +950,26 @@
     adapt_stop();
     check_kept(masters, 1 << 23, "masters with noise above 0.45 fs");
 
-    // A full-scale block at fs/2, with a step small enough to saturate
+    // A full-scale block at fs/2. The masters step by 2^20 over the phases,
+    // so the step saturates some phases of each offset and not others.
     signal_kind = SIGNAL_FULL_SCALE;
     clear_taps(masters);
-    masters[0][taps / 2] = (1 << 23) - 1;
-    masters[1][taps / 2] = -(1 << 23);
+    for (int p = 0; p < PHASES; p++) begin
+      for (int k = 0; k < taps; k++) begin
+        masters[p][k] = (p - 4) * (1 << 20) + 977 * k;
+      end
+    end
     write_masters(masters);
     wait_clk(300);
-    adapt_start(2, CTRL_ADAPT_EN);
+    adapt_start(15, CTRL_ADAPT_EN);
     update_begin(6, 0, result);
     reg_write(ADDR_CTRL, CTRL_ADAPT_EN | CTRL_FREEZE);
     update_end(result, -1, 32, 0, 16);
     reg_write(ADDR_CTRL, 0);
     adapt_stop();
-    note($sformatf("full-scale block: largest accumulator %0d, master p0 k%0d %0d", largest_accumulator(result),
-                   taps / 2, expected_masters[0][taps / 2]));
+    note($sformatf("full-scale block: largest accumulator %0d, masters of phase 0 %0d %0d %0d",
+                   largest_accumulator(result), expected_masters[0][0], expected_masters[0][1],
+                   expected_masters[0][2]));
     wait_clk(600);
     finish_run();
   endtask
@@ -961,7 +994,7 @@
         test_idle();
       end
       "datapath": begin
-        watchdog_ns = 30000.0;
+        watchdog_ns = 80000.0;
         test_datapath();
       end
       "regs": begin
