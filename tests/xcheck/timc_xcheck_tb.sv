@@ -26,6 +26,8 @@ module timc_xcheck_tb;
   logic [7:0]   scan_out;
 
   int errors = 0;
+  int clock_edges = 0;
+  int config_edges = 0;
 
   timc dut (
     .clk       (clk),
@@ -95,13 +97,40 @@ module timc_xcheck_tb;
     scan_en   = 1'b0;
     scan_in   = '0;
 
-    // Both resets at their minimum length from an unknown start
+    // Both resets at their minimum length from an unknown start. The outputs
+    // are judged once each reset has passed its synchronizer and acted.
     rst_n     = 1'b0;
     cfg_rst_n = 1'b0;
-    repeat (16) @(posedge clk);
-    rst_n = 1'b1;
-    repeat (5) @(posedge cfg_clk);
-    cfg_rst_n = 1'b1;
+    fork
+      begin
+        repeat (16) begin
+          @(posedge clk);
+          if (clock_edges >= 4) begin
+            @(negedge clk);
+            if ((^ddc_valid) === 1'bx) begin
+              $display("XCHECK FAIL: ddc_valid unknown in clk edge %0d of rst_n", clock_edges);
+              errors++;
+            end
+          end
+          clock_edges++;
+        end
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (5) begin
+          @(posedge cfg_clk);
+          if (config_edges >= 3) begin
+            @(negedge cfg_clk);
+            if ((^{reg_ack, irq}) === 1'bx) begin
+              $display("XCHECK FAIL: reg_ack or irq unknown in cfg_clk edge %0d of cfg_rst_n", config_edges);
+              errors++;
+            end
+          end
+          config_edges++;
+        end
+        cfg_rst_n = 1'b1;
+      end
+    join
 
     // Settling of the synchronizers and the bridge
     repeat (4) @(posedge cfg_clk);
