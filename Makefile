@@ -135,7 +135,7 @@ $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	  --template $< --output $@ --lef-files $(CELL_LEFS) --reference-dir $(BUILD)
 
 # The platform ships no layout of the SRAM, so it stays an empty cell.
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY=fakeram_256x128 $(PINNED) klayout -zz \
 	  -rd design_name=timc \
 	  -rd in_def=$(BUILD)/6_final.def \

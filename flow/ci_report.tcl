@@ -99,7 +99,7 @@ foreach inst $macros {
       [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend failures "macro $name lies outside the core"
   }
-  if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
+  if {[$inst getOrient] ni {R0 MY}} {
     lappend failures "macro $name has orientation [$inst getOrient]"
   }
   foreach other $macros {
@@ -147,7 +147,7 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# The SRAMs' supply stripes are reached only through stacked vias from M6.
+# The SRAMs' supply stripes are reached only through vias from the M5 straps.
 foreach inst $macros {
   set box [$inst getBBox]
   foreach net_name {VDD VSS} {

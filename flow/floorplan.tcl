@@ -29,25 +29,28 @@ foreach inst [$block getInsts] {
 }
 
 # The core is twice as wide as it is tall and starts at 54% utilization. Its
-# height is a whole number of 8-row groups. Its width is 0.216 um past a
-# multiple of 0.432 um, so the SRAM pins on both pairs fall on M5 tracks.
+# height is a whole number of 8-row groups and its width a multiple of 0.432
+# um, which is on both the site and the M5 track grid.
 set utilization 0.54
 set row_height  0.270
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set group_height [expr {8 * $row_height}]
 set core_height [expr {round(sqrt($core_target / 2.0) / $group_height) * $group_height}]
-set core_width  [expr {[snap_up [expr {2.0 * $core_height}] 0.432] + 0.216}]
+set core_width  [snap_up [expr {2.0 * $core_height}] 0.432]
 
-# A margin of 16 sites and 4 rows keeps the core's corners on the row, site
-# and M5 track grids.
-set margin_x 0.864
-set margin_y 1.080
+# The SRAMs stand on the core's south edge. Their pins lie 0.060 um above a
+# multiple of 0.048 um from the macro's origin, so a south margin of 2.16 um
+# (8 rows, 45 M4 tracks) puts every pin on an M4 track. The other margins keep
+# the core's corners on the row, site and M5 track grids.
+set margin_x     0.864
+set margin_south 2.160
+set margin_north 1.080
 set core_x0  $margin_x
-set core_y0  $margin_y
+set core_y0  $margin_south
 set core_x1  [expr {$core_x0 + $core_width}]
 set core_y1  [expr {$core_y0 + $core_height}]
 set die_x1   [expr {$core_x1 + $margin_x}]
-set die_y1   [expr {$core_y1 + $margin_y}]
+set die_y1   [expr {$core_y1 + $margin_north}]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_x1 $die_y1] \
@@ -62,29 +65,29 @@ puts [format "timc outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um
 # SRAM pairs
 # ==============================================================================
 
-# Rotated, each macro is 84.0 um wide and 16.72 um tall, with every signal pin
-# on one long edge. The lower macro of a pair faces up and the upper one faces
-# down, so both face the channel between them. The orientations put the clock,
-# enable and address pins at the end nearest the engine in the south centre.
-set macro_width   84.000
-set macro_height  16.720
+# Each macro stands 16.72 um wide and 84.0 um tall, with every signal pin on
+# its west edge on M4. M4 runs east to west, so the pins are reached only from
+# beside the macro. In each pair the west macro is mirrored (MY) so that both
+# pin edges face the channel between them.
+set macro_width   16.720
+set macro_height  84.000
+set halo          2.160
 
-# The channel is at least 18 um, and the upper macro's south edge lands on a
-# row boundary.
-set channel_min   18.000
-set upper_y       [snap_up [expr {$core_y0 + $macro_height + $channel_min}] $row_height]
-set channel       [expr {$upper_y - $core_y0 - $macro_height}]
+# The channel leaves rows of 18 um between the two keep-outs.
+set channel       [expr {18.0 + 2 * $halo}]
+set pair_width    [expr {2 * $macro_width + $channel}]
 
-set west_x        $core_x0
-set east_x        [expr {$core_x1 - $macro_width}]
+set west_pair_x0  $core_x0
+set east_pair_x0  [expr {$core_x1 - $pair_width}]
+set pair_top      [expr {$core_y0 + $macro_height}]
 
 set sram_places [list \
-  *u_regressor* $west_x $core_y0  R270 \
-  *u_error*     $west_x $upper_y  MXR90 \
-  *u_snap1*     $east_x $core_y0  MYR90 \
-  *u_snap0*     $east_x $upper_y  R90]
+  *u_error*     $west_pair_x0                                  MY \
+  *u_regressor* [expr {$west_pair_x0 + $macro_width + $channel}] R0 \
+  *u_snap0*     $east_pair_x0                                  MY \
+  *u_snap1*     [expr {$east_pair_x0 + $macro_width + $channel}] R0]
 
-foreach {pattern x y orient} $sram_places {
+foreach {pattern x orient} $sram_places {
   set matches {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
@@ -96,12 +99,12 @@ foreach {pattern x y orient} $sram_places {
   }
   set inst [lindex $matches 0]
   $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($core_y0 * $dbu)}]
   $inst setPlacementStatus FIRM
 }
 
-puts [format "timc SRAM pairs: channel %.3f um, pair top %.3f um" \
-  $channel [expr {$upper_y + $macro_height}]]
+puts [format "timc SRAM pairs: channel %.3f um, pair top %.3f um, centre %.3f um wide" \
+  $channel $pair_top [expr {$east_pair_x0 - $west_pair_x0 - $pair_width}]]
 
 # ==============================================================================
 # Keep-outs
@@ -110,8 +113,6 @@ puts [format "timc SRAM pairs: channel %.3f um, pair top %.3f um" \
 # Each macro gets a ring of 8 rows without cells, so that the router reaches
 # its pin edge and its supply connections. Rows under the ring are cut, and a
 # hard blockage tells the global placer the same.
-set halo 2.160
-
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -154,35 +155,46 @@ proc pin_south {name x} {
     -pin_size {0.024 0.084} -force_to_die_boundary
 }
 
-# The array fills the core above the SRAM pairs. Its eight phase rows run west
-# to east in the folded order 0 7 1 6 2 5 3 4 from north to south, so that
-# every neighbour is at most two rows away. Each phase's pins sit on its row.
-set array_y0    [expr {$upper_y + $macro_height + $halo}]
-set array_y1    $core_y1
+# The converter and DDC pins span the band above the SRAM pairs, where the
+# array's input and output registers sit. Phases run in the folded row order
+# 0 7 1 6 2 5 3 4 from north to south, so that every neighbour is at most two
+# rows away, and clock, reset and valid sit in the middle of the span.
 set row_order   {0 7 1 6 2 5 3 4}
-set phase_band  [expr {($array_y1 - $array_y0) / 8.0}]
+set span_y0     [expr {$pair_top + $halo}]
+set span_y1     $core_y1
 
-foreach phase $row_order {
-  set band_top [expr {$array_y1 - [lsearch $row_order $phase] * $phase_band}]
-
-  set step [expr {$phase_band / 15.0}]
-  for {set bit 0} {$bit < 14} {incr bit} {
-    pin_west "adc_data\[[expr {14 * $phase + $bit}]\]" [expr {$band_top - ($bit + 1) * $step}]
+proc phase_pins {bus width phases} {
+  set names {}
+  foreach phase $phases {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend names "$bus\[[expr {$width * $phase + $bit}]\]"
+    }
   }
-
-  set step [expr {$phase_band / 17.0}]
-  for {set bit 0} {$bit < 16} {incr bit} {
-    pin_east "ddc_data\[[expr {16 * $phase + $bit}]\]" [expr {$band_top - ($bit + 1) * $step}]
-  }
+  return $names
 }
 
-# Clock, reset and valid enter at the array's centre, between phases 6 and 2.
-set array_centre [expr {($array_y0 + $array_y1) / 2.0}]
+set west_names [concat \
+  [phase_pins adc_data 14 [lrange $row_order 0 3]] \
+  {rst_n clk adc_valid} \
+  [phase_pins adc_data 14 [lrange $row_order 4 7]]]
+set east_names [concat \
+  [phase_pins ddc_data 16 [lrange $row_order 0 3]] \
+  {ddc_valid} \
+  [phase_pins ddc_data 16 [lrange $row_order 4 7]]]
 
-pin_west clk       $array_centre
-pin_west rst_n     [expr {$array_centre + 0.192}]
-pin_west adc_valid [expr {$array_centre - 0.192}]
-pin_east ddc_valid $array_centre
+set west_pitch [expr {($span_y1 - $span_y0) / ([llength $west_names] + 1)}]
+set position 1
+foreach name $west_names {
+  pin_west $name [expr {$span_y1 - $position * $west_pitch}]
+  incr position
+}
+
+set east_pitch [expr {($span_y1 - $span_y0) / ([llength $east_names] + 1)}]
+set position 1
+foreach name $east_names {
+  pin_east $name [expr {$span_y1 - $position * $east_pitch}]
+  incr position
+}
 
 # The register port sits over the register logic at the north centre, inputs
 # to the west of the configuration clock and outputs to the east.
@@ -209,8 +221,8 @@ foreach name $north_east {
 
 # Scan pins sit on the south edge between the SRAM pairs, each chain's input
 # beside its output and the enable in the middle.
-set south_x0 [expr {$west_x + $macro_width + $halo}]
-set south_x1 [expr {$east_x - $halo}]
+set south_x0 [expr {$west_pair_x0 + $pair_width + $halo}]
+set south_x1 [expr {$east_pair_x0 - $halo}]
 set south_names {}
 for {set chain 0} {$chain < 4} {incr chain} { lappend south_names "scan_in\[$chain\]" "scan_out\[$chain\]" }
 lappend south_names scan_en

@@ -45,13 +45,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # SRAM grid
 # ==============================================================================
 
-# Rotated, each SRAM's M4 supply stripes run north to south, parallel to M5.
-# The core's M6 straps cross them, so the macro grid joins M4 to M6 through
-# stacked vias.
+# Upright, each SRAM's M4 supply stripes run east to west and the core's M5
+# straps cross them over the whole macro, so the macro grid joins M4 to M5.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells fakeram_256x128 -orient {R90 R270 MXR90 MYR90} -halo {2.16 2.16 2.16 2.16}
+  -cells fakeram_256x128 -orient {R0 MY} -halo {2.16 2.16 2.16 2.16}
 
-add_pdn_connect -grid sram -layers {M4 M6}
+add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 

@@ -8,5 +8,5 @@ set_thread_count 8
 set_routing_layers -signal M2-M7
 
 # The detailed router's pin access stops with DRT-0073 on the first pin that
-# it cannot reach, the rotated SRAMs' M4 pins above all.
+# it cannot reach. The SRAM pins are reached on M4 from the channel only.
 pin_access -verbose 1

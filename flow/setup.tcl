@@ -46,6 +46,10 @@ if {$stage_input eq "1_synth.v"} {
 
 source $platform/setRC.tcl
 
+# The platform estimates clock wires at 51 ohm/um, which is M2's. The tree is
+# routed on M4 to M7, so clock nets are estimated as M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
 # The platform's list without SDF* and ICG*, so that the resizer may size the
 # scan flops and clock gates that the netlist already holds.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}]

@@ -88,53 +88,66 @@ proc sram {pattern} {
   return [lindex $found 0]
 }
 
-# Each pair: its two macros, the core edge it must be flush with.
+# Each pair: its two macros and the core edge it must be flush with. The
+# west macro of a pair is mirrored so that its pins face east, and the east
+# macro is unrotated with its pins facing west, across the channel.
 set pairs [list \
   [list [sram *u_error*] [sram *u_regressor*] west] \
   [list [sram *u_snap0*] [sram *u_snap1*] east]]
 
 set pair_top 0
+set pair_spans {}
 foreach pair $pairs {
   lassign $pair first second edge
   if {$first eq "" || $second eq ""} continue
 
   set boxes [lsort -integer -index 1 [list \
-    [list $first [[$first getBBox] yMin]] [list $second [[$second getBBox] yMin]]]]
-  set lower [lindex $boxes 0 0]
-  set upper [lindex $boxes 1 0]
-  set lower_box [$lower getBBox]
-  set upper_box [$upper getBBox]
-  set pair_top [expr {max($pair_top, [$upper_box yMax])}]
+    [list $first [[$first getBBox] xMin]] [list $second [[$second getBBox] xMin]]]]
+  set west [lindex $boxes 0 0]
+  set east [lindex $boxes 1 0]
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  lappend pair_spans [list [$west_box xMin] [$east_box xMax]]
 
-  if {[$lower_box yMin] != [$core yMin]} {
-    fail "[$lower getName] is not flush with the south core edge"
-  }
-  foreach inst [list $lower $upper] {
+  foreach inst [list $west $east] {
     set box [$inst getBBox]
-    if {$edge eq "west" && [$box xMin] != [$core xMin]} {
-      fail "[$inst getName] is not flush with the west core edge"
+    set pair_top [expr {max($pair_top, [$box yMax])}]
+    if {[$box yMin] != [$core yMin]} {
+      fail "[$inst getName] is not flush with the south core edge"
     }
-    if {$edge eq "east" && [$box xMax] != [$core xMax]} {
-      fail "[$inst getName] is not flush with the east core edge"
+    if {[$box getDY] <= [$box getDX]} {
+      fail "[$inst getName] is not upright"
     }
   }
+  if {$edge eq "west" && [$west_box xMin] != [$core xMin]} {
+    fail "[$west getName] is not flush with the west core edge"
+  }
+  if {$edge eq "east" && [$east_box xMax] != [$core xMax]} {
+    fail "[$east getName] is not flush with the east core edge"
+  }
+  if {[$west getOrient] ne "MY"} {
+    fail "[$west getName] has orientation [$west getOrient], expected MY"
+  }
+  if {[$east getOrient] ne "R0"} {
+    fail "[$east getName] has orientation [$east getOrient], expected R0"
+  }
 
-  set channel [expr {([$upper_box yMin] - [$lower_box yMax]) / double($dbu)}]
+  set channel [expr {([$east_box xMin] - [$west_box xMax]) / double($dbu)}]
   if {$channel < $min_channel_um} {
     fail [format "$edge pair channel %.3f um, at least %.1f" $channel $min_channel_um]
   }
-  puts [format "$edge pair: [$lower getName] [$lower getOrient] below [$upper getName] [$upper getOrient], channel %.3f um" $channel]
+  puts [format "$edge pair: [$west getName] [$west getOrient] west of [$east getName] [$east getOrient], channel %.3f um" $channel]
 
-  # Every signal pin of the lower macro lies on its north edge and every
-  # signal pin of the upper macro on its south edge.
-  foreach {inst side} [list $lower north $upper south] {
+  # Every signal pin of the west macro lies on its east edge and every signal
+  # pin of the east macro on its west edge.
+  foreach {inst side} [list $west east $east west] {
     set box [$inst getBBox]
     set astray 0
     foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
       set pin [$iterm getBBox]
-      if {($side eq "north" && [$pin yMax] != [$box yMax]) ||
-          ($side eq "south" && [$pin yMin] != [$box yMin])} {
+      if {($side eq "east" && [$pin xMax] != [$box xMax]) ||
+          ($side eq "west" && [$pin xMin] != [$box xMin])} {
         incr astray
       }
     }
@@ -225,8 +238,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Phase pins lie over the array, north of the SRAM pairs, in the folded row
-# order from north to south.
+# Phase pins lie in the band north of the SRAM pairs, in the folded row order
+# from north to south.
 foreach {bus width} {adc_data 14 ddc_data 16} {
   set previous ""
   foreach phase $phase_order {
@@ -244,6 +257,37 @@ foreach {bus width} {adc_data 14 ddc_data 16} {
       fail "$bus phase $phase is not south of the phase before it"
     }
     set previous $mean
+  }
+}
+
+# The clock and reset sit between the converter's fourth and fifth phase rows,
+# in the middle of the span.
+set adc_top    1e12
+set adc_bottom -1e12
+for {set bit 0} {$bit < 14} {incr bit} {
+  set upper [$block findBTerm "adc_data\[[expr {14 * [lindex $phase_order 3] + $bit}]\]"]
+  set lower [$block findBTerm "adc_data\[[expr {14 * [lindex $phase_order 4] + $bit}]\]"]
+  set adc_top    [expr {min($adc_top, [centre_y $upper])}]
+  set adc_bottom [expr {max($adc_bottom, [centre_y $lower])}]
+}
+foreach name {clk rst_n} {
+  set y [centre_y [$block findBTerm $name]]
+  if {$y >= $adc_top || $y <= $adc_bottom} {
+    fail "pin $name is not in the middle of the converter span"
+  }
+}
+
+# Scan pins lie between the two pairs, and the register port over the centre.
+if {[llength $pair_spans] == 2} {
+  set centre_x0 [lindex [lsort -integer -index 1 $pair_spans] 0 1]
+  set centre_x1 [lindex [lsort -integer -index 0 $pair_spans] 1 0]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_* $name] && [side_of $bterm] ne "north"} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[$box xMin] <= $centre_x0 || [$box xMax] >= $centre_x1} {
+      fail "pin $name is not between the SRAM pairs"
+    }
   }
 }
 

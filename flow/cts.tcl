@@ -1,0 +1,254 @@
+# ------------------------------------------------------------------------------
+# cts.tcl     clock trees of clk and cfg_clk
+# ------------------------------------------------------------------------------
+
+set stage_input 3_3_detail_place.odb
+source $::env(TIMC_ROOT)/flow/setup.tcl
+
+source $root/flow/constraints.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ==============================================================================
+# SRAM clock pins off the tree
+# ==============================================================================
+
+# The tree builder would put the four SRAMs on a macro tree of their own,
+# clocked well before their registers. Their clock pins are taken off the net
+# here and hung on the register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [[lindex [$net getBTerms] 0] getName] ne "clk"} {
+    error "cts: [$inst getName]/clk is not on the clk port's net"
+  }
+  $iterm disconnect
+  lappend srams $inst
+}
+
+# ==============================================================================
+# Tree
+# ==============================================================================
+
+repair_clock_inverters
+
+# The tree builder takes every clock gate, with its own subtree, as a macro
+# sink. Left to itself it grouped them four at a time over 168 um, and the
+# few ungated flops (the input registers among them) in clusters of 50 um,
+# whose leaf wires reached 128 ps of slew at the slow corner. Both cluster
+# sizes are bounded here, so that the leaves stay within the slew limit.
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 20 \
+  -macro_clustering_size 4 \
+  -macro_clustering_max_diameter 30 \
+  -repair_clock_nets
+
+# ==============================================================================
+# SRAM clock pins on the register tree
+# ==============================================================================
+
+# Each SRAM takes the nearest net of the ungated clk tree that drives sinks,
+# so it is clocked with the clock gates and ungated flops around it. A gated
+# net would stop the SRAM whenever its gate is closed.
+proc ungated_tree_nets {net} {
+  set found {}
+  set has_sinks 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|CKINV)} $master_name] && [[$iterm getMTerm] getName] eq "A"} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend found {*}[ungated_tree_nets $output] }
+    } else {
+      set has_sinks 1
+    }
+  }
+  if {$has_sinks} { lappend found $net }
+  return $found
+}
+
+set clock_nets [ungated_tree_nets [[$block findBTerm clk] getNet]]
+
+foreach inst $srams {
+  set pin [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach net $clock_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no net of the clk tree for [$inst getName]"
+  }
+  [$inst findITerm clk] connect $best
+  puts [format "timc cts: [$inst getName] on [$best getName], driver %.1f um away" \
+    [expr {$best_distance / double($dbu)}]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 40
+
+# ==============================================================================
+# Port registers on the mean arrival
+# ==============================================================================
+
+# The converter, DDC and scan budgets count from the mean clock arrival, and
+# the port registers must sit within 30 ps of it. The tree clocks the ungated input
+# registers and some output rows up to 70 ps early, so each leaf net's port
+# registers that are more than 15 ps early get a buffer of their own in front
+# of their clock pins, once per pass.
+proc port_registers {net direction} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || $net in $seen} continue
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      set io [[$iterm getMTerm] getIoType]
+      if {$direction eq "in" && $io eq "INPUT"} {
+        if {[string match SDFH* $master_name]} { lappend found $inst }
+        if {[regexp {^(BUF|INV|HB)} $master_name]} { lappend queue [[$inst findITerm Y] getNet] }
+      }
+      if {$direction eq "out" && $io eq "OUTPUT"} {
+        if {[string match SDFH* $master_name]} { lappend found $inst }
+        if {[regexp {^(BUF|INV|HB)} $master_name]} { lappend queue [[$inst findITerm A] getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_pin {inst} {
+  return [sta::find_pin [string map {\\ {}} [$inst getName]]/CLK]
+}
+
+# Follows a register's clock back through the tree and clock gates to its port.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {![llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Scan chains 0 to 6 run on clk, and their first and last flops meet the scan
+# ports' budgets in both modes.
+set port_regs {}
+foreach bterm [$block getBTerms] {
+  switch -glob [$bterm getName] {
+    adc_*      { lappend port_regs {*}[port_registers [$bterm getNet] in] }
+    ddc_*      { lappend port_regs {*}[port_registers [$bterm getNet] out] }
+    scan_in*   { lappend port_regs {*}[port_registers [$bterm getNet] in] }
+    scan_out*  { lappend port_regs {*}[port_registers [$bterm getNet] out] }
+  }
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [clock_port $inst] eq "clk"} {
+    lappend registers $inst
+  }
+}
+
+set clk_port_regs {}
+foreach inst [lsort -unique $port_regs] {
+  if {$inst in $registers} { lappend clk_port_regs $inst }
+}
+set port_regs $clk_port_regs
+
+set early_limit -15.0
+set skew_buffers 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+
+  set sum 0.0
+  foreach inst $registers {
+    set sum [expr {$sum + [get_property [clock_pin $inst] arrival_max_rise]}]
+  }
+  set mean [expr {$sum / [llength $registers]}]
+
+  set early {}
+  foreach inst $port_regs {
+    set offset [expr {[get_property [clock_pin $inst] arrival_max_rise] - $mean}]
+    if {$offset < $early_limit} {
+      dict lappend early [[$inst findITerm CLK] getNet] $inst
+    }
+  }
+  if {![dict size $early]} break
+
+  dict for {net members} $early {
+    set pins {}
+    set x 0
+    set y 0
+    foreach inst $members {
+      lappend pins [clock_pin $inst]
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set count [llength $members]
+    set location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]]
+    set name "port_skew_${pass}_$skew_buffers"
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [sta::find_net [string map {\\ {}} [$net getName]]] \
+      -load_pins $pins -location $location -buffer_name $name -net_name "${name}_clk"
+    foreach new_net [$block getNets] {
+      if {[string match "${name}_clk*" [$new_net getName]]} { $new_net setSigType CLOCK }
+    }
+    incr skew_buffers
+  }
+  puts [format "timc cts: pass $pass, mean arrival %.1f ps, %d leaf nets delayed" $mean [dict size $early]]
+}
+puts "timc cts: $skew_buffers port skew buffers"
+
+# ==============================================================================
+# Legal placement
+# ==============================================================================
+
+detailed_placement
+check_placement -verbose
+
+# ==============================================================================
+# Results
+# ==============================================================================
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_min_period
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+global_connect
+
+write_db $build/4_1_cts.odb

@@ -1,0 +1,52 @@
+# ------------------------------------------------------------------------------
+# global_route.tcl     global routing and timing on its parasitics
+# ------------------------------------------------------------------------------
+
+set stage_input 4_2_cts_repair.odb
+source $::env(TIMC_ROOT)/flow/setup.tcl
+
+set ::clock_tree_built 1
+source $root/flow/constraints.tcl
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+global_route \
+  -congestion_report_file $build/5_1_congestion.rpt \
+  -verbose
+
+# ==============================================================================
+# Repair on routed parasitics
+# ==============================================================================
+
+# Routed wires are longer than the placement estimate. Slew and load, then
+# setup and then hold are repaired on them, and only the changed nets are
+# routed again. Without the first step one 78-load net of the correlator
+# ended at 348 ps of slew against the library's 320 ps.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental
+
+# ==============================================================================
+# Results
+# ==============================================================================
+
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+global_connect
+
+write_db $build/5_1_global_route.odb

@@ -1,0 +1,10 @@
+run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+rotated-srams,2026-12-24,detail_place,0.77,0,1.05,0,,,R90 pairs; DRT-0073 on every SRAM pin at pin access
+upright-srams,2026-12-24,detail_place,-2.91,-2.91,-6.39,0,,11613,upright facing pairs; all 1068 SRAM pins accessed; ideal clocks
+cts-stock-clusters,2026-12-24,cts_repair,1.09,0,8.52,,,12032,clock slew 150 ps at SS; converter regs to +34.9 ps from mean
+grt-stock-clusters,2026-12-24,global_route,0.05,0,10.01,0,,12049,first tree; 222 hold buffers at global route
+cts-bounded-clusters,2026-12-24,cts_repair,-3.59,-3.59,9.90,,,12025,clock slew 69.6 ps at SS; port regs within -2.3 to +15.3 ps; 31 skew buffers
+grt-bounded-clusters,2026-12-24,global_route,0.05,0,9.53,0,,12036,second tree; 130 hold buffers at global route
+route-first,2026-12-24,signoff,7.0,0,1.9,0,0,12036,sign-off slack passes; 24 slew misses on one net; port skew 68.3 ps on a scan chain end
+grt-scan-skew,2026-12-24,global_route,0.02,0,9.53,0,,12039,repair_design at global route; scan chain ends in the skew pass (37 buffers)
+route-scan-skew,2026-12-24,final,-2.27,-2.27,0.17,0,0,12039,flow extraction only; 4 slew misses after detailed route; sign-off not run; grid DRC fault still present
