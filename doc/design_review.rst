@@ -211,7 +211,8 @@ plusargs (``test=...``), and flow runs by their stage.
      - The macro halo was not stated. With a 2 um halo the channel rows are
        14 um, exactly at the tap threshold.
      - low
-     - The specification states the halo and the channel width that follows.
+     - The specification states the halo (2.16 um) and the channel (22.32 um),
+       so the channel's rows are 18 um long.
      - make check-floorplan
    * - L6
      - The skew bound for the port registers was named but not given.

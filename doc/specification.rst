@@ -406,10 +406,12 @@ the snapshot banks in the south-east corner, each pair flush with its side
 edge. The macro's signal pins lie on one long side on M4, which routes east to
 west, so they can be reached only from a side of the macro that runs north to
 south. In each pair the two macros face each other across a vertical channel
-at least 18 um wide, the west macro mirrored so that its pins face east. Each
-macro keeps a halo of 2 um, so the channel's rows are at least 14 um long and
-still get well taps, which shorter rows beside a macro do not. Each channel
-holds its SRAMs' interface registers and their hold buffers.
+22.32 um wide, the west macro mirrored so that its pins face east. Each macro
+keeps a halo of 2.16 um (eight rows), so the channel's rows are 18 um long and
+get well taps, which rows shorter than 14 um beside a macro do not. Each
+channel holds its SRAMs' interface registers and their hold buffers. The
+macros stand 2.16 um above the core's south edge, so that every SRAM pin falls
+on an M4 track.
 
 The pairs are 84 um tall, so the band above them is about 17 um. The array's
 input registers sit in that band at the west pins and its output registers at

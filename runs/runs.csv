@@ -8,3 +8,6 @@ grt-bounded-clusters,2026-12-24,global_route,0.05,0,9.53,0,,12036,second tree; 1
 route-first,2026-12-24,signoff,7.0,0,1.9,0,0,12036,sign-off slack passes; 24 slew misses on one net; port skew 68.3 ps on a scan chain end
 grt-scan-skew,2026-12-24,global_route,0.02,0,9.53,0,,12039,repair_design at global route; scan chain ends in the skew pass (37 buffers)
 route-scan-skew,2026-12-24,final,-2.27,-2.27,0.17,0,0,12039,flow extraction only; 4 slew misses after detailed route; sign-off not run; grid DRC fault still present
+taps4-synth,2026-12-24,synthesis,,,,,,12160,TAPS=4 49756 cells; TAPS=3 40761 cells
+taps4,2026-12-24,global_route,-43.28,-175.7,8.57,0,,,TAPS=4 before the sample-path stage; worst u_adapt.u_filter.g_pair[7].pair[16]
+taps4b,2026-12-24,global_route,-3.66,-13.02,10.00,0,,12175,TAPS=4 with the sample-path stage; die 213.408 x 109.08 at 54.9%
