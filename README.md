@@ -28,19 +28,19 @@ records beside it).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sample clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | -3.66 ps WNS, -13 ps TNS at global route | taps4b, 7293884 |
-| Hold at SS and FF | slack at least 0 | +10.0 ps at global route | taps4b, 7293884 |
+| Sample clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | -3.66 ps WNS, -13 ps TNS at global route | taps4b, working tree after 7293884 |
+| Hold at SS and FF | slack at least 0 | +10.0 ps at global route | taps4b, working tree after 7293884 |
 | Latency, converter to DDC | at most 7 cycles | 6 cycles | bench test=workload, 7293884 |
 | Throughput | 8 samples a cycle | 8.000 | bench test=workload, 7293884 |
 | Adaptation block, TAPS = 4 | at most 9,000 + 2,048 | 10,617 cycles (8,569) | bench test=workload, 7293884 |
-| Cells | about 52,000 | 49,810 at TAPS = 4 | taps4b synthesis, 7293884 |
-| Outline | about 2:1 at 54% | 213.4 x 109.1 um (1.96:1), 54.9% | taps4b floorplan, 7293884 |
-| SLVT share | at most 32% of cells | 13.3% synthesized, 7.4% at global route | taps4b, 7293884 |
-| Flops behind clock gates | at least 90% | 97.1% (synthesized netlist) | taps4b, 7293884 |
-| Idle power, TT / SS | at most 15% of full load | 5.5% / **16.8%** (estimate) | taps4b synthesis, 7293884 |
-| Partial-load power, TT / SS | at most 85% of full load | 66.0% / 70.8% (estimate) | taps4b synthesis, 7293884 |
+| Cells | about 52,000 | 49,810 at TAPS = 4 | taps4b synthesis, working tree after 7293884 |
+| Outline | about 2:1 at 54% | core 211.7 x 105.8 um (2.00:1), 54.9% | make ci floorplan, fe65487 |
+| SLVT share | at most 32% of cells | 13.3% synthesized, 7.4% at global route | taps4b, working tree after 7293884 |
+| Flops behind clock gates | at least 90% | 97.1% (synthesized netlist) | taps4b, working tree after 7293884 |
+| Idle power, TT / SS | at most 15% of full load | 5.5% / **16.8%** (estimate) | taps4b synthesis, working tree after 7293884 |
+| Partial-load power, TT / SS | at most 85% of full load | 66.0% / 70.8% (estimate) | taps4b synthesis, working tree after 7293884 |
 | Static IR drop | at most 3% per rail | not measured | |
-| Signal routing layers | M1 to M7, M8 and M9 for power | held by `make check-floorplan` | taps4b, 7293884 |
+| Signal routing layers | M1 to M7, M8 and M9 for power | held by `make check-floorplan` | taps4b, working tree after 7293884 |
 | Sign-off | SIGNOFF PASS | not reached | |
 
 The power figures come from the testbench's idle, partial and workload runs
