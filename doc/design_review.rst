@@ -1,6 +1,6 @@
-=================
+==================
 timc design review
-=================
+==================
 
 1. Findings
 -----------
@@ -31,8 +31,8 @@ plusargs (``test=...``), and flow runs by their stage.
      - e is computed only on the interior (n = 8 to 2039, or 9 to 2039 for
        TAPS = 4) and is zero elsewhere, so every term of the correlation uses
        stored samples.
-     - test=adapt: strong in-band tone, no mismatch, accumulators near zero and
-       e, r and the accumulators equal to the model
+     - test=engine: strong in-band tone, no mismatch, accumulators near zero,
+       and e, r and the accumulators equal to the model in every run
    * - R2
      - With read-only masters at zero, software's calibrated shadow taps were
        replaced by round(master) = 0 after the first engine block.
@@ -49,8 +49,8 @@ plusargs (``test=...``), and flow runs by their stage.
      - The project simulates the macro with its own overwriting model, which
        keeps the unknown output and the corruption on an unknown address.
        Reads are registered in the cycle after the access only.
-     - test=workload and test=adapt: consecutive blocks through one bank read
-       back and compared with the model
+     - test=adapt: consecutive blocks through one bank read back and compared
+       with the model
    * - R4
      - The second ping-pong bank gave the engine a snapshot taken under taps two
        updates old, which makes the loop ring at a step that the undelayed loop
@@ -75,7 +75,7 @@ plusargs (``test=...``), and flow runs by their stage.
      - high
      - Every clock gate in front of flops that carry a reset is also enabled by
        that reset, and the register file's gate opens for hardware status.
-     - Four-state simulation after reset (make xcheck); test=resets: reset in
+     - Four-state check after reset (make xcheck); test=resets: reset in
        mid-traffic clears every control register
    * - R7
      - A clk reset during an access could give reg_ack with read data 0, or
@@ -103,8 +103,8 @@ plusargs (``test=...``), and flow runs by their stage.
      - medium
      - Saturate after rounding, state the filter's scaling (sum of abs(h) is
        1,022, below 2^10), and saturate e and r.
-     - test=taps: masters 0x7FF7FF, 0x7FF800, 0x7FFFFF and -0x800000, and one
-       full-scale fs/2 block
+     - test=taps: masters 0x7FF7FF, 0x7FF800, 0x7FFFFF and -0x800000;
+       test=engine: one full-scale fs/2 block
    * - R10
      - A 1:2 outline did not match the required 2:1.
      - high
@@ -146,7 +146,7 @@ plusargs (``test=...``), and flow runs by their stage.
      - After each update the eight masters of each offset are shifted by one
        common amount that restores their sum to the value taken when
        adaptation was enabled.
-     - test=adapt: matched channels with band-edge noise, mean of each offset
+     - test=engine: matched channels with band-edge noise, mean of each offset
        held
    * - S2
      - While a swap was armed, the engine could take the other bank, still
@@ -156,8 +156,8 @@ plusargs (``test=...``), and flow runs by their stage.
      - The engine takes no bank from the start of any shadow load until the
        swap that it arms has fired. Capture may overwrite a full bank whose tag
        is old.
-     - test=adapt: each update follows a swap, and the bank that the engine
-       takes is of the current generation
+     - test=adapt and test=engine: each update follows a swap, and the bank
+       that the engine takes is of the current generation
    * - S3
      - The plan left open whether a valid gap restarts the block count. If it
        did, a source whose valid runs are all shorter than 256 vectors would

@@ -1,6 +1,6 @@
-=====================
+==============
 timc interface
-=====================
+==============
 
 Interface specification
 =======================
@@ -36,15 +36,15 @@ scan_out        out    8                 south  scan chain outputs
 The port timing budgets are listed below, as fractions of the clock that times
 each port.
 
-==================  =============  ==============  ===============================
-Ports               Input delay    Output delay    Note
-==================  =============  ==============  ===============================
-adc_valid, adc_data 578 ps                         deserializer retiming stage
-ddc_valid, ddc_data                400 ps          DDC capture
-reg_*               2.0 ns         2.0 ns          of the 4.0 ns cfg_clk period
-irq                                2.0 ns
-all, scan shift     4.0 ns         4.0 ns          both clocks at 10 ns
-==================  =============  ==============  ===============================
+====================  =============  ==============  ===============================
+Ports                 Input delay    Output delay    Note
+====================  =============  ==============  ===============================
+adc_valid, adc_data   578 ps                         deserializer retiming stage
+ddc_valid, ddc_data                  400 ps          DDC capture
+reg_*                 2.0 ns         2.0 ns          of the 4.0 ns cfg_clk period
+irq                                  2.0 ns
+all, scan shift       4.0 ns         4.0 ns          both clocks at 10 ns
+====================  =============  ==============  ===============================
 
 2. Converter and DDC
 --------------------

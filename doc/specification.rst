@@ -1,6 +1,6 @@
-==================================
+====================================
 timc mismatch-correction filter bank
-==================================
+====================================
 
 Specification
 =============
@@ -57,7 +57,7 @@ TAPS   Offsets d_k
 
 Phase 0 therefore reaches into the previous cycle's vector and phase 7 into the
 next cycle's vector. The sum before rounding needs 29 bits for TAPS up to 4
-(|x| * 2^13 < 2^26, and four products of at most 2^24 each), so it cannot
+(abs(x) * 2^13 < 2^26, and four products of at most 2^24 each), so it cannot
 overflow.
 
 2.2 Pipeline and latency
@@ -79,9 +79,9 @@ Stage  Register    Work in the cycle ahead of it
 6      output      flop at the east edge, then the output delay
 =====  ==========  ===============================================================
 
-The operands of stage 3 come from the window register (vector *v* and the
-saved tail of vector *v*-1) and from the input register (the head of vector
-*v*+1). Each operand is ANDed with the valid bit of its own cycle. Each phase
+The operands of stage 3 come from the window register (vector v and the
+saved tail of vector v-1) and from the input register (the head of vector
+v+1). Each operand is ANDed with the valid bit of its own cycle. Each phase
 row compresses its products and its centre term in one carry-save tree, so
 there is one carry-propagate adder per phase.
 
@@ -168,13 +168,13 @@ h[0]   h[1]   h[2]   h[3]   h[4]   h[5]   h[6]   h[7]
 166    -154   124    -83    43     -13    -3     8
 =====  =====  =====  =====  =====  =====  =====  =====
 
-The sum of |h| is 1,022, which is below 2^10, so the filter's output scaled by
+The sum of abs(h[j]) is 1,022, which is below 2^10, so the filter's output scaled by
 2^-10 stays within the input's range. The filter is applied as::
 
     filt(s)[n] = sat16( (sum_j h[j] * s[n + j] + 512) >> 10 )
 
 with an arithmetic shift, so the result rounds half up and saturates to 16
-bits. Because the sum of |h| is below 2^10, the saturation can never act, and
+bits. Because the sum of abs(h[j]) is below 2^10, the saturation can never act, and
 the engine implements none. The engine computes the filter with constant
 multipliers, one output a cycle.
 
@@ -366,15 +366,15 @@ signal pins on one long side on M4, typical-only Liberty, clock to output
 218 ps). One 128-bit word holds one vector of eight 16-bit samples. They are
 listed below.
 
-===============  ==============  ==================================  ==================================
-Instance         Content         Written by                          Read by
-===============  ==============  ==================================  ==================================
-u_snap0, u_snap1 snapshots of y  capture, one word a cycle           engine, one word in 8 cycles;
-                                                                     register port
-u_error          e               engine, pass 0                      engine, pass 1; register port
-u_regressor      r               engine, pass 1                      engine, passes 2 to TAPS;
-                                                                     register port
-===============  ==============  ==================================  ==================================
+================  ==============  ==================================  ==================================
+Instance          Content         Written by                          Read by
+================  ==============  ==================================  ==================================
+u_snap0, u_snap1  snapshots of y  capture, one word a cycle           engine, one word in 8 cycles;
+                                                                      register port
+u_error           e               engine, pass 0                      engine, pass 1; register port
+u_regressor       r               engine, pass 1                      engine, passes 2 to TAPS;
+                                                                      register port
+================  ==============  ==================================  ==================================
 
 Every SRAM has registered inputs. Its read data is registered in the cycle
 after the access and never later, because the macro's output is undefined in

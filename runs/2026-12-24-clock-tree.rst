@@ -51,23 +51,23 @@ The table compares the two trees. Slew and arrivals are at the slow corner,
 with the placement estimate of the wires (``make report-clock``). Timing is
 over both corners, after repair.
 
-=====================================  ===============  ===============
-Figure                                 First tree       Second tree
-=====================================  ===============  ===============
-Worst slew on the clock tree (ps)      150.0            69.6
-Converter registers from mean (ps)     -6.4 to +34.9    -2.3 to +9.4
-DDC registers from mean (ps)           -12.8 to +29.0   -2.0 to +15.3
-Mean register arrival (ps)             393.3            415.4
-Setup WNS after tree repair (ps)       +1.09            -3.59
-Hold WNS after tree repair (ps)        +8.52            +9.90
-Hold buffers after the tree            2,733            2,655
-Setup WNS at global route, before (ps) -44.9            -48.9
-Setup WNS at global route, after (ps)  +0.05            +0.05
-Hold WNS at global route (ps)          +10.01           +9.53
-Hold buffers at global route           222              130
-Cell area at global route (um2)        12,049           12,036
-Global route overflow                  0                0
-=====================================  ===============  ===============
+============================================  ===============  ===============
+Figure                                        First tree       Second tree
+============================================  ===============  ===============
+Worst slew on the clock tree (ps)             150.0            69.6
+Converter registers from mean (ps)            -6.4 to +34.9    -2.3 to +9.4
+DDC registers from mean (ps)                  -12.8 to +29.0   -2.0 to +15.3
+Mean register arrival (ps)                    393.3            415.4
+Setup WNS after tree repair (ps)              +1.09            -3.59
+Hold WNS after tree repair (ps)               +8.52            +9.90
+Hold buffers after the tree                   2,733            2,655
+Setup WNS at global route, before (ps) -44.9                   -48.9
+Setup WNS at global route, after (ps)         +0.05            +0.05
+Hold WNS at global route (ps)                 +10.01           +9.53
+Hold buffers at global route                  222              130
+Cell area at global route (um2)               12,049           12,036
+Global route overflow                         0                0
+============================================  ===============  ===============
 
 At the fast corner the second tree puts the converter registers 2.7 to 10.8
 ps and the DDC registers -0.8 to +9.2 ps from the mean. Most hold buffers sit

@@ -1,6 +1,6 @@
-=======================================
+======================================
 Run record: routing and first sign-off
-=======================================
+======================================
 
 1. Summary
 ----------
@@ -32,19 +32,19 @@ M4 49,608 um. M5 to M7 carry less than 30,000 um together.
 
 The table lists the sign-off figures of the routed block.
 
-==========================================  ==========
-Figure                                      Result
-==========================================  ==========
-Setup slack, func, SS (ps)                  +7.0
-Setup slack, shift, SS (ps)                 +722.8
-Hold slack, worst (func and shift, FF) (ps) +1.9
-Clock latency, clk, SS (ps)                 371
-Clock skew, clk (ps)                        108
-Clock-pin slew, typical (ps)                45.6
-Port register skew (ps)                     68.3
-Router violations                           0
-Utilization                                 58.4%
-==========================================  ==========
+================================================  ==========
+Figure                                            Result
+================================================  ==========
+Setup slack, func, SS (ps)                        +7.0
+Setup slack, shift, SS (ps)                       +722.8
+Hold slack, worst (func and shift, FF) (ps) +1.9      
+Clock latency, clk, SS (ps)                       371
+Clock skew, clk (ps)                              108
+Clock-pin slew, typical (ps)                      45.6
+Port register skew (ps)                           68.3
+Router violations                                 0
+Utilization                                       58.4%
+================================================  ==========
 
 Setup, hold, routing, placement, grid, macros, parasitics, constraints and
 exceptions passed. Two checks failed::

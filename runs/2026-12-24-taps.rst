@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run record: four taps and the engine's sample path
-=================================================
+==================================================
 
 1. Summary
 ----------
@@ -52,18 +52,18 @@ testbench), and the block time grows by one cycle a pass.
 The table compares the runs. Timing is at the slow corner, over both corners
 where the flow reports them, after the stage's own repair.
 
-===================================  ============  ============  ============
-Figure                               TAPS 3        TAPS 4        TAPS 4, stage
-===================================  ============  ============  ============
-Synthesized cells                    40,761        49,756        49,810
-Synthesized area (um2)               10,975        12,160        12,175
-Die (um)                             204.8 x 104.8 213.4 x 109.1 213.4 x 109.1
-Setup WNS at placement (ps)          -2.91         +0.38         +18.61
-Setup WNS at global route (ps)       +0.05         -43.3         -3.66
-Setup TNS at global route (ps)       0             -178          -13.0
-Hold WNS at global route (ps)        +9.53         +8.57         +10.00
-Global route overflow                0             0             0
-===================================  ============  ============  ============
+===================================  =============  =============  =============
+Figure                               TAPS 3         TAPS 4         TAPS 4, stage
+===================================  =============  =============  =============
+Synthesized cells                    40,761         49,756         49,810
+Synthesized area (um2)               10,975         12,160         12,175
+Die (um)                             204.8 x 104.8  213.4 x 109.1  213.4 x 109.1
+Setup WNS at placement (ps)          -2.91          +0.38          +18.61
+Setup WNS at global route (ps)       +0.05          -43.3          -3.66
+Setup TNS at global route (ps)       0              -178           -13.0
+Hold WNS at global route (ps)        +9.53          +8.57          +10.00
+Global route overflow                0              0              0
+===================================  =============  =============  =============
 
 6. Not checked
 --------------

@@ -1,6 +1,6 @@
-=======================================
+==============================
 Run record: upright SRAM pairs
-=======================================
+==============================
 
 1. Summary
 ----------

@@ -1,0 +1,80 @@
+=================
+timc verification
+=================
+
+1. Testbench
+------------
+
+The top-level testbench (``tb/timc_tb.sv``) drives timc through its ports
+only, from the specification, and compares every output vector with a
+bit-exact reference model (``tb/timc_model.sv``). The model covers the
+correction datapath, the tap state with its blocks, swaps and generations,
+the band filter, e and r on the interior, the accumulators, the master update
+with the mean correction, and the shadow rounding. It reads TAPS from the
+TAPS register, so one bench serves every value. Each run first checks the
+model against about 40 hand-worked cases. The engine is checked through the
+register port: after each update the bench reads back the snapshot, error and
+regressor buffers, the accumulators, the masters and the shadow taps.
+
+The runs are listed below, with the review findings that each covers. The
+last measurement (Verilator, commit ee0905b) gave BENCH PASS in every run,
+10.8 s for all of them together.
+
+==============  ==============================================================  ===============
+Run             Content                                                         Findings
+==============  ==============================================================  ===============
+workload        full load, valid every cycle, one adaptation block; prints
+                the throughput, latency, block time and TAPS figures
+partial         correction running, engine idle (power activity)
+idle            no valid, adaptation disabled (power activity)
+datapath        random and full-range taps, gaps, bursts, single vectors,       R5, S3
+                saturation, rounding ties, swaps at once and after a gap, a
+                gap before the last vector of a block
+taps            commits while armed and at a swap edge, refused writes,         R8, R9
+                masters at and near the limits, rounding of the top fields
+adapt           calibrated taps kept and refined, falling band-edge error       R2, R3, R4,
+                over blocks, the bank that the engine did not take              S2
+engine          matched in-band tone, band-edge noise with the mean held, a     R1, S1, R9
+                full-scale block at fs/2
+regs            reset values, read and write, W1C, irq, back-to-back requests,
+                unlisted addresses, buffer reads during capture and passes
+resets (3)      each reset alone and both together at their minimum lengths,    R6, R7, L1
+                in each cycle of a transfer, mid-traffic, from random starts,
+                an access right after each reset, a cut-off buffer read
+==============  ==============================================================  ===============
+
+2. Sign-off's checks of the testbench
+-------------------------------------
+
+The mutant check of signoff (commit ee0905b) caught 28 of 30 mutants drawn
+over all modules and 17 of 20 in control logic. The survivors were reasoned to
+change no output: two Booth digits that become a negative zero, a sweep
+counter restart that only acts where the counter has wrapped, a pass-end term
+used only where it holds, and an orphan flag held one cycle longer, which can
+only repeat an access that has no side effect. None of these was proved. Line
+and branch coverage was measured once at 99.0% and 98.6%. Gate-level
+simulation of the netlists has not been run by signoff yet.
+
+3. Own checks
+-------------
+
+The four-state check (``scripts/xcheck.sh``, Icarus) holds both resets at
+their minimum lengths from an unknown state and fails if ``ddc_valid``,
+``reg_ack``, ``irq`` or ``scan_out`` is unknown once the resets have acted, or
+if a register reads back unknown or other than its reset value. It failed as
+intended on a copy whose ``ddc_valid`` lost its reset, and on one whose
+control registers' clock gate lost the reset enable.
+
+The floorplan check, the clock-gating and Vt-mix scripts and the power script
+each failed on a doctored input and when their input was missing.
+
+4. Not covered
+--------------
+
+Scan shift is not simulated: the bench holds ``scan_en`` low, and the scan
+shift simulation through every chain is not written. The buffer read-back is
+sampled (up to 24 of 256 words a buffer). With valid in every cycle the engine
+always reads ``u_snap0``, and ``u_snap1`` is checked by read-back only. The
+wait of the bridge for the ``clk`` side's acknowledge to fall after a
+configuration reset is not shown by any run, because at the minimum reset
+length the acknowledge has already fallen.
