@@ -327,7 +327,7 @@
   endfunction
 
   // ===========================================================================
-  // Stream helpers
+  // Stream control
   // ===========================================================================
 
   function automatic logic [112:0] vector_entry(bit valid, int samples [8]);
