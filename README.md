@@ -12,13 +12,13 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 ![Placed layout](runs/timc_placed.png)
 
 The picture is the placed block at TAPS = 4 (run taps4b in `runs/runs.csv`,
-commit 7293884), with the SRAM pairs standing upright in the two south
+working tree after commit 7293884), with the SRAM pairs standing upright in the two south
 corners and the engine between them. `runs/timc_routed.png` is the routed
 three-tap block.
 
-**The block is not signed off.** The flow reaches a routed database, but no
-run has yet given SIGNOFF PASS. The open items are listed in
-`signoff/pending` and `tb/pending`.
+**The block is not signed off.** The flow has taken the three-tap design to
+GDS, the four-tap design is through global route, and no run has yet given
+SIGNOFF PASS. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
