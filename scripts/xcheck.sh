@@ -9,7 +9,7 @@ out=${1:-$root/build/xcheck}
 mkdir -p "$out"
 
 # Run-time copy of the kit's sequential models under the low-Vt names
-models=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 test -r "$models"
 sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$models" > "$out/cells_seq_l.v"
 
