@@ -51,3 +51,12 @@ name    = "*"
 modes   = ["func"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register holds bits above 23, so writes ignore them and synthesis removes their flops"

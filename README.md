@@ -14,11 +14,14 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 The picture is the placed block at TAPS = 4 (run taps4b in `runs/runs.csv`,
 working tree after commit 7293884), with the SRAM pairs standing upright in the two south
 corners and the engine between them. `runs/timc_routed.png` is the routed
-three-tap block.
+four-tap block (run taps4b-route).
 
-**The block is not signed off.** The flow has taken the three-tap design to
-GDS, the four-tap design is through global route, and no run has yet given
-SIGNOFF PASS. The open items are listed in `signoff/pending`.
+**The block is not signed off.** The four-tap design has been routed to GDS
+with no router violation, and signoff's placement, grid, routing, LVS,
+electrical and constraint checks pass on it. Setup misses by 13.5 ps on
+converter input paths, hold by 3.9 ps at the fast corner, and port-register
+skew by 9 ps; DRC, power, IR drop and the logic proofs have not been run on
+it. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -28,8 +31,9 @@ records beside it).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sample clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | -3.66 ps WNS, -13 ps TNS at global route | taps4b, working tree after 7293884 |
-| Hold at SS and FF | slack at least 0 | +10.0 ps at global route | taps4b, working tree after 7293884 |
+| Sample clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | -13.5 ps on 10 converter input paths (signoff, routed) | taps4b-route, working tree after 7293884 |
+| Hold at SS and FF | slack at least 0 | -3.9 ps at FF on 3 SRAM write enables (signoff, routed) | taps4b-route, working tree after 7293884 |
+| Port register skew | at most 30 ps from the mean (signoff bar 44.45 ps) | 53.1 ps, 14 of 256 registers over | taps4b-route, working tree after 7293884 |
 | Latency, converter to DDC | at most 7 cycles | 6 cycles | bench test=workload, 7293884 |
 | Throughput | 8 samples a cycle | 8.000 | bench test=workload, 7293884 |
 | Adaptation block, TAPS = 4 | at most 9,000 + 2,048 | 10,617 cycles (8,569) | bench test=workload, 7293884 |
