@@ -117,3 +117,14 @@ max    = 7
 figure = "adapt_block_budget"
 value  = "bench_adapt_block_cycles - 2048 * (bench_taps_per_phase - 3)"
 max    = 9000
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Die of the 2:1 outline at 54% starting utilization, fixed at RTL freeze
+# (213.408 x 109.08 um around a 211.68 x 105.84 um core)
+[[goal]]
+figure = "die_area_um2"
+min    = 22800
+max    = 23300
