@@ -26,12 +26,21 @@ module timc_array #(
   // Stage 1: input register
   // ---------------------------------------------------------------------------
 
-  // The data register is ungated, because the enable would arrive as late as
-  // the data after the converter input delay.
+  // The data register loads only on a valid vector, so that random data on
+  // invalid cycles does not toggle the array. adc_valid reaches the gate
+  // about 300 ps before its clock edge, after the converter input delay.
+  logic         input_clock;
   logic [111:0] stage1_data;
   logic         stage1_valid;
 
-  always_ff @(posedge clk) begin
+  timc_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (adc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
     stage1_data <= adc_data;
   end
 
