@@ -102,7 +102,7 @@ $(BUILD)/3_1_global_place.odb: $(BUILD)/2_3_pdn.odb $(call stamp,flow/global_pla
 $(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_1_global_place.odb $(call stamp,flow/setup.tcl flow/scan_stitch.tcl)
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/3_2_scan_stitch.log
 
-$(BUILD)/3_3_detail_place.odb: $(BUILD)/3_2_scan_stitch.odb $(call stamp,flow/detail_place.tcl $(TIMING))
+$(BUILD)/3_3_detail_place.odb: $(BUILD)/3_2_scan_stitch.odb $(call stamp,flow/detail_place.tcl flow/ports.tcl $(TIMING))
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_3_detail_place.log
 
 # ==============================================================================
@@ -111,7 +111,7 @@ $(BUILD)/3_3_detail_place.odb: $(BUILD)/3_2_scan_stitch.odb $(call stamp,flow/de
 
 cts: $(BUILD)/4_2_cts_repair.odb
 
-$(BUILD)/4_1_cts.odb: $(BUILD)/3_3_detail_place.odb $(call stamp,flow/cts.tcl $(TIMING))
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_3_detail_place.odb $(call stamp,flow/cts.tcl flow/ports.tcl $(TIMING))
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
 
 $(BUILD)/4_2_cts_repair.odb: $(BUILD)/4_1_cts.odb $(call stamp,flow/cts_repair.tcl $(TIMING))
@@ -135,7 +135,7 @@ $(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb $(call stamp,flow/d
 
 eco: $(BUILD)/5_3_eco.odb
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_detail_route.odb $(call stamp,flow/eco.tcl flow/rvt.tcl $(TIMING))
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_detail_route.odb $(call stamp,flow/eco.tcl flow/rvt.tcl flow/ports.tcl $(TIMING))
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 # ==============================================================================

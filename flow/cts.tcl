@@ -117,31 +117,7 @@ repair_clock_nets -max_wire_length 40
 # ungated flops against the clock gates, up to 53 ps late. Early registers get
 # a buffer of their own in front of their clock pins. Late registers move to a
 # new buffer driven from the nearest net of their branch that is early enough.
-proc port_registers {net direction} {
-  set found {}
-  set queue [list $net]
-  set seen {}
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL" || $net in $seen} continue
-    lappend seen $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      set io [[$iterm getMTerm] getIoType]
-      if {$direction eq "in" && $io eq "INPUT"} {
-        if {[string match SDFH* $master_name]} { lappend found $inst }
-        if {[regexp {^(BUF|INV|HB)} $master_name]} { lappend queue [[$inst findITerm Y] getNet] }
-      }
-      if {$direction eq "out" && $io eq "OUTPUT"} {
-        if {[string match SDFH* $master_name]} { lappend found $inst }
-        if {[regexp {^(BUF|INV|HB)} $master_name]} { lappend queue [[$inst findITerm A] getNet] }
-      }
-    }
-  }
-  return $found
-}
+source $root/flow/ports.tcl
 
 proc clock_pin {inst} {
   return [sta::find_pin [string map {\\ {}} [$inst getName]]/CLK]
@@ -187,6 +163,11 @@ foreach inst [lsort -unique $port_regs] {
   if {$inst in $registers} { lappend clk_port_regs $inst }
 }
 set port_regs $clk_port_regs
+
+# 113 converter inputs, 129 DDC outputs and the ends of the seven clk chains
+if {[llength $port_regs] != 256} {
+  error "cts: [llength $port_regs] port registers on clk, expected 256"
+}
 
 proc pin_arrival {pin_name} {
   return [get_property [sta::find_pin $pin_name] arrival_max_rise]
@@ -265,8 +246,8 @@ proc centroid {members} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-set early_limit    -25.0
-set late_limit      25.0
+set early_limit    -20.0
+set late_limit      20.0
 set buffer_lead     30.0
 set group_size      12
 set buffer_master   [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -381,6 +362,11 @@ foreach inst $port_regs {
 set offsets [lsort -real $offsets]
 puts [format "timc cts: port registers from %.1f to %.1f ps of the mean arrival %.1f ps" \
   [lindex $offsets 0] [lindex $offsets end] $mean]
+set outside 0
+foreach offset $offsets {
+  if {abs($offset) > 30.0} { incr outside }
+}
+puts "timc cts: $outside of [llength $offsets] port registers beyond 30 ps of the mean"
 
 # ==============================================================================
 # Legal placement

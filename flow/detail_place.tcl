@@ -8,6 +8,34 @@ source $::env(TIMC_ROOT)/flow/setup.tcl
 source $root/flow/constraints.tcl
 
 # ==============================================================================
+# Converter port registers beside their pins
+# ==============================================================================
+
+# The placer pulls a port register with a wide fanout, such as stage1_valid,
+# towards its loads, and the clock tree then reaches it through wire buffers
+# that read late on the extracted layout. Such a register goes back beside its
+# pin on the west edge, and repair_design buffers its fanout.
+source $root/flow/ports.tcl
+
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set core      [$block getCoreArea]
+set pin_reach [expr {20 * $dbu}]
+foreach bterm [$block getBTerms] {
+  if {![string match adc_* [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach inst [port_registers [$bterm getNet] in] {
+    lassign [$inst getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $pin_reach} continue
+    $inst setLocation [expr {[$core xMin] + 2 * $dbu}] [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+    puts [format "timc place: [$inst getName] moved from %.1f um to beside [$bterm getName]" \
+      [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+  }
+}
+
+# ==============================================================================
 # Port buffers
 # ==============================================================================
 

@@ -300,33 +300,7 @@ puts [format "eco: leakage at the slow corner %.3f mW before the swap, %.3f mW a
 # Port registers on the mean arrival
 # ==============================================================================
 
-# The registers that the converter, DDC and scan ports reach through buffers
-# alone, as in the clock-tree stage.
-proc port_registers {net direction} {
-  set found {}
-  set queue [list $net]
-  set seen {}
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL" || $net in $seen} continue
-    lappend seen $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      set io [[$iterm getMTerm] getIoType]
-      if {$direction eq "in" && $io eq "INPUT"} {
-        if {[string match SDFH* $master_name]} { lappend found $inst }
-        if {[regexp {^(BUF|INV|HB)} $master_name]} { lappend queue [[$inst findITerm Y] getNet] }
-      }
-      if {$direction eq "out" && $io eq "OUTPUT"} {
-        if {[string match SDFH* $master_name]} { lappend found $inst }
-        if {[regexp {^(BUF|INV|HB)} $master_name]} { lappend queue [[$inst findITerm A] getNet] }
-      }
-    }
-  }
-  return $found
-}
+source $root/flow/ports.tcl
 
 proc pin_arrival {pin_name} {
   return [get_property [sta::find_pin $pin_name] arrival_max_rise]
