@@ -90,6 +90,12 @@ vector to the edge at which the DDC samples the corrected vector. It is 6
 cycles, one less than the specification's bound of 7. The seventh cycle is
 kept as margin, for a split of stage 3 if placed timing ever needs it.
 
+The input register of the data loads only when ``adc_valid`` is high, behind
+a clock gate whose enable is the port itself, so random data on invalid cycles
+does not toggle the array. ``adc_valid`` reaches the gate after the 578 ps
+input delay, about 300 ps ahead of the gate's clock edge. The valid bit's own
+input register is not gated.
+
 While ``ddc_valid`` is low, ``ddc_data`` holds the last corrected vector. Its
 value before the first valid vector after power-up is undefined.
 
@@ -451,7 +457,12 @@ mean clock arrival, and the SRAM clock pins hang on the register tree. After
 the tree is built, an early group of port registers gets a buffer of its own,
 a late group moves to a new buffer on an earlier net of its branch, and a
 late clock gate moves up its own branch, until every port register lies
-within 25 ps of the mean in the placement estimate. The
+within 20 ps of the mean in the placement estimate. A port register is the
+first register behind a port through combinational logic, so the valid bit's
+input register, which sits behind its synchronous reset gate, is one of them.
+Before the tree is built, a converter port register that the placer pulled
+more than 20 um from its pin, such as the valid bit's with its wide fanout, is
+put back beside the pin, and its fanout is buffered. The
 converter leaves 284 ps (889 - 578 - 27) to the input registers and the DDC
 leaves 462 ps (889 - 400 - 27) from the output registers, so 30 ps of skew
 fits both. ``cfg_clk``
@@ -484,7 +495,10 @@ bridge's registered inputs and outputs meet with a margin of over 1 ns.
 9.2 Size and power
 ~~~~~~~~~~~~~~~~~~
 
-The planned size is about 52,000 cells, and TAPS within 2 to 4 is set by the
+The planned size is about 52,000 cells. The sign-off limit of 104,000 cells is
+a ceiling at twice the planned size, set so because synthesis settings alone
+move the count by half, and it is not the planned size. The README gives the
+measured count against the planned 52,000. TAPS within 2 to 4 is set by the
 first synthesis to come nearest that size, provided that partial-load power
 stays at or below 85% of full load. The synthesized counts are listed below
 (ORFS synthesis at the slow corner, four SRAMs included).
@@ -509,8 +523,10 @@ than by the estimate.
 
 The array's stages are gated by their own valid bits, the tap registers by the
 swap, the engine, correlator and capture by their sequencers, and the register
-file by writes and status, so over 90% of flops sit behind clock gates. Idle
-power is the clock trunk up to the gates, the ungated flops and leakage.
+file by writes and status, and the data input register by ``adc_valid``, so
+over 90% of flops sit behind clock gates. Idle power is the clock trunk up to
+the gates, the few ungated flops, the converter's input buffers and their hold
+delay, which follow the port's data, and leakage.
 Partial load at or below 85% of full load needs the engine and capture to draw
 at least 15% of full-load power. The estimate from the testbench's activity on
 the synthesized netlist at TAPS = 3 was 6.77 mW partial against 10.23 mW full
