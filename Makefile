@@ -183,34 +183,51 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 # ==============================================================================
 
 VIEWS        := $(BUILD)/views
-VIEW_FILES   := $(VIEWS)/timc.gds $(VIEWS)/timc.lef \
-                $(VIEWS)/timc_ss.lib $(VIEWS)/timc_ff.lib \
-                $(VIEWS)/timc.v $(VIEWS)/timc.spef \
-                $(VIEWS)/timc_func.sdc $(VIEWS)/timc_shift.sdc
+VIEW_CORNERS := ss ff
+VIEW_FILES   := $(VIEWS)/timc.gds $(VIEWS)/timc.lef $(VIEWS)/timc.v \
+                $(VIEWS)/timc_func.sdc $(VIEWS)/timc_shift.sdc \
+                $(VIEW_CORNERS:%=$(VIEWS)/timc_%.lib) \
+                $(VIEW_CORNERS:%=$(VIEWS)/timc_%.spef)
+VIEW_COMMON  := flow/views_common.tcl
+TCLSH        := $(PINNED) tclsh
+
+# Every view names the build folder and the commit that made it, marked
+# -dirty when the checkout holds changes.
+VIEW_COMMIT  := $(shell git rev-parse --short HEAD 2>/dev/null)$(if $(shell git status --porcelain 2>/dev/null),-dirty)
+export TIMC_VIEW_SOURCE := $(BUILD) $(VIEW_COMMIT)
+
+.PHONY: check-views
 
 views: $(VIEW_FILES)
 
 $(VIEWS):
-	mkdir -p $@
+	mkdir -p $@ $(LOGS)
 
-$(VIEWS)/timc.lef: $(BUILD)/6_final.odb $(call stamp,flow/views_lef.tcl) | $(VIEWS)
+$(VIEWS)/timc.lef: $(BUILD)/6_final.odb $(call stamp,flow/views_lef.tcl $(VIEW_COMMON)) | $(VIEWS)
 	$(OPENROAD) flow/views_lef.tcl 2>&1 | tee $(LOGS)/views_lef.log
 
+# Both corners in one session, so that each reference register suits both
+$(VIEWS)/timc_func.sdc $(VIEWS)/timc_shift.sdc: $(VIEWS)/timc_%.sdc: $(STAMPS)/constraints/timc_%.sdc.sha $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(call stamp,flow/views_sdc.tcl $(VIEW_COMMON)) | $(VIEWS)
+	TIMC_MODE=$* $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/views_sdc_$*.log
+
 # Each corner in a session of its own
-$(VIEWS)/timc_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(call stamp,flow/views_liberty.tcl constraints/timc_func.sdc) | $(VIEWS)
+$(VIEW_CORNERS:%=$(VIEWS)/timc_%.lib): $(VIEWS)/timc_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(VIEWS)/timc_func.sdc $(call stamp,flow/views_liberty.tcl $(VIEW_COMMON)) | $(VIEWS)
 	TIMC_CORNER=$* $(OPENROAD) flow/views_liberty.tcl 2>&1 | tee $(LOGS)/views_$*.log
 
-$(VIEWS)/timc.gds: $(BUILD)/6_final.gds | $(VIEWS)
-	cp $< $@
+# One extraction serves both corners, since the platform has one RC set.
+$(VIEW_CORNERS:%=$(VIEWS)/timc_%.spef): $(VIEWS)/timc_%.spef: $(BUILD)/6_final.spef $(call stamp,flow/views_copy.tcl $(VIEW_COMMON)) | $(VIEWS)
+	$(TCLSH) flow/views_copy.tcl spef $< $@
 
-$(VIEWS)/timc.v: $(BUILD)/6_final.v | $(VIEWS)
-	cp $< $@
+$(VIEWS)/timc.v: $(BUILD)/6_final.v $(call stamp,flow/views_copy.tcl $(VIEW_COMMON)) | $(VIEWS)
+	$(TCLSH) flow/views_copy.tcl netlist $< $@
 
-$(VIEWS)/timc.spef: $(BUILD)/6_final.spef | $(VIEWS)
-	cp $< $@
+$(VIEWS)/timc.gds: $(BUILD)/6_final.gds $(call stamp,flow/views_copy.tcl $(VIEW_COMMON)) | $(VIEWS)
+	$(TCLSH) flow/views_copy.tcl gds $< $@
 
-$(VIEWS)/%.sdc: constraints/%.sdc | $(VIEWS)
-	cp $< $@
+# The views against the final database and its parasitics, and the pins
+# against the interface specification
+check-views: views
+	THREADS=$(THREADS) $(PINNED) scripts/check_views.sh $(BUILD)
 
 # ==============================================================================
 # Sign-off
@@ -269,7 +286,7 @@ report: $(BUILD)/3_3_detail_place.odb
 report-clock: $(BUILD)/5_1_global_route.odb
 	TIMC_REPORT_DB=5_1_global_route.odb $(OPENROAD) flow/report_clock.tcl 2>&1 | tee $(LOGS)/report_clock.log
 
-image: runs/timc_placed.png runs/timc_routed.png
+image: runs/timc_placed.png runs/timc_routed.png runs/timc_floorplan.png
 
 GUI          := $(PINNED) xvfb-run -a -s "-screen 0 1600x1000x24" openroad -no_init -no_splash -gui
 
@@ -278,6 +295,14 @@ runs/timc_placed.png: $(BUILD)/3_3_detail_place.odb flow/save_image.tcl
 
 runs/timc_routed.png: $(BUILD)/6_final.odb flow/save_image.tcl
 	TIMC_IMAGE_DB=6_final.odb TIMC_IMAGE=timc_routed.png $(GUI) flow/save_image.tcl
+
+# The floorplan of the routed block by function, for the README. Cells that
+# synthesis left without a module name join the group of their nets.
+runs/timc_floorplan.png: $(BUILD)/6_final.odb flow/floorplan_picture.tcl scripts/floorplan_picture.py
+	PICTURE_DB=$(BUILD)/6_final.odb PICTURE_CELLS=$(BUILD)/floorplan_cells.txt \
+	  $(OPENROAD) flow/floorplan_picture.tcl 2>&1 | tee $(LOGS)/floorplan_picture.log
+	$(PINNED) klayout -zz -rd cells=$(BUILD)/floorplan_cells.txt -rd picture=$@ \
+	  -r scripts/floorplan_picture.py 2>&1 | tee -a $(LOGS)/floorplan_picture.log
 
 clean-flow:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/klayout.lyt $(BUILD)/scan_chains.txt $(BUILD)/views $(BUILD)/views_func_*.sdc
