@@ -51,6 +51,28 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ==============================================================================
+# Delay chains
+# ==============================================================================
+
+# The tree builder balances the ungated flops and the SRAMs against the clock
+# gates with chains of BUFx12, which toggle in every cycle, idle or not. Inside
+# a chain, where a buffer drives one buffer, a BUFx4 gives about the same delay
+# for a third of the power. The port register passes below take up the rest.
+set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set chain_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} { lappend loads [$iterm getInst] }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} continue
+  $inst swapMaster $chain_master
+  incr chain_buffers
+}
+puts "timc cts: $chain_buffers delay chain buffers resized to BUFx4"
+
+# ==============================================================================
 # SRAM clock pins on the register tree
 # ==============================================================================
 
