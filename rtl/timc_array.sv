@@ -26,16 +26,21 @@ module timc_array #(
   // Stage 1: input register
   // ---------------------------------------------------------------------------
 
-  // The data register loads only on a valid vector, so that random data on
-  // invalid cycles does not toggle the array. adc_valid reaches the gate
-  // about 300 ps before its clock edge, after the converter input delay.
+  // The input register loads while adc_valid or its own valid bit is high, so
+  // that random data on invalid cycles does not toggle the array, and the
+  // valid bit still clears after the last vector and at a reset. The valid bit
+  // shares the gate, so that it is clocked with the data beside the converter
+  // pins. adc_valid reaches the gate about 300 ps ahead of its clock edge.
+  logic         input_enable;
   logic         input_clock;
   logic [111:0] stage1_data;
   logic         stage1_valid;
 
+  assign input_enable = adc_valid | stage1_valid | rst;
+
   timc_clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (adc_valid),
+    .enable      (input_enable),
     .test_enable (scan_en),
     .gated_clk   (input_clock)
   );
@@ -44,7 +49,7 @@ module timc_array #(
     stage1_data <= adc_data;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clock) begin
     if (rst) begin
       stage1_valid <= 1'b0;
     end else begin
