@@ -90,11 +90,12 @@ vector to the edge at which the DDC samples the corrected vector. It is 6
 cycles, one less than the specification's bound of 7. The seventh cycle is
 kept as margin, for a split of stage 3 if placed timing ever needs it.
 
-The input register of the data loads only when ``adc_valid`` is high, behind
-a clock gate whose enable is the port itself, so random data on invalid cycles
-does not toggle the array. ``adc_valid`` reaches the gate after the 578 ps
-input delay, about 300 ps ahead of the gate's clock edge. The valid bit's own
-input register is not gated.
+The input register, data and valid bit, sits behind one clock gate whose
+enable is ``adc_valid``, the valid bit itself or the reset. It loads on every
+valid vector and once more after the last one, when the valid bit clears, so
+random data on invalid cycles does not toggle the array. ``adc_valid`` reaches
+the gate after the 578 ps input delay, about 300 ps ahead of the gate's clock
+edge.
 
 While ``ddc_valid`` is low, ``ddc_data`` holds the last corrected vector. Its
 value before the first valid vector after power-up is undefined.
@@ -460,9 +461,12 @@ late clock gate moves up its own branch, until every port register lies
 within 20 ps of the mean in the placement estimate. A port register is the
 first register behind a port through combinational logic, so the valid bit's
 input register, which sits behind its synchronous reset gate, is one of them.
-Before the tree is built, a converter port register that the placer pulled
-more than 20 um from its pin, such as the valid bit's with its wide fanout, is
-put back beside the pin, and its fanout is buffered. The
+The valid bit shares the data's input gate, so its clock comes from the same
+leaves beside the converter pins. Before the tree is built, a converter port
+register that the placer pulled more than 20 um from its pin is put back
+beside the pin, and its fanout is buffered. The delay chains that balance the
+ungated flops and SRAMs against the gates are built from BUFx4 inside the
+chain, since they toggle in every cycle. The
 converter leaves 284 ps (889 - 578 - 27) to the input registers and the DDC
 leaves 462 ps (889 - 400 - 27) from the output registers, so 30 ps of skew
 fits both. ``cfg_clk``
@@ -523,8 +527,8 @@ than by the estimate.
 
 The array's stages are gated by their own valid bits, the tap registers by the
 swap, the engine, correlator and capture by their sequencers, and the register
-file by writes and status, and the data input register by ``adc_valid``, so
-over 90% of flops sit behind clock gates. Idle power is the clock trunk up to
+file by writes and status, and the input register by ``adc_valid``, so over
+90% of flops sit behind clock gates. Idle power is the clock trunk up to
 the gates, the few ungated flops, the converter's input buffers and their hold
 delay, which follow the port's data, and leakage.
 Partial load at or below 85% of full load needs the engine and capture to draw
