@@ -72,7 +72,8 @@
       "+test=regs +seed=5",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=resets +seed=3"
+      "+test=resets +seed=3",
+      "+test=rare +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,6 +41,10 @@ regs            reset values, read and write, W1C, irq, back-to-back requests,
 resets (3)      each reset alone and both together at their minimum lengths,    R6, R7, L1
                 in each cycle of a transfer, mid-traffic, from random starts,
                 an access right after each reset, a cut-off buffer read
+rare            an update from ``u_snap1`` after the tap generation has
+                wrapped, checked against the model, and a configuration
+                reset that ends while ``clk`` is stopped with the acknowledge
+                high, followed by a write and its read-back
 ==============  ==============================================================  ===============
 
 2. Sign-off's checks of the testbench
@@ -95,8 +99,23 @@ The scan shift simulation is zero-delay, checks no capture cycle, and with
 Verilator (the default) sees an open scan path as wrong data rather than as
 an unknown value. Shift timing is left to signoff's shift mode. The buffer
 read-back is
-sampled (up to 24 of 256 words a buffer). With valid in every cycle the engine
-always reads ``u_snap0``, and ``u_snap1`` is checked by read-back only. The
-wait of the bridge for the ``clk`` side's acknowledge to fall after a
-configuration reset is not shown by any run, because at the minimum reset
-length the acknowledge has already fallen.
+sampled (up to 24 of 256 words a buffer).
+
+The engine takes ``u_snap1`` only while ``u_snap0`` holds no block of the
+current generation and ``u_snap1`` does. Every update moves the generation on
+before the engine waits again, so this happens only when the 8-bit generation
+has come round to the tag of ``u_snap1``, 256 swaps after it was filled. Run
+rare reaches it with 254 commits, and the snapshot that the engine then uses
+is 256 generations old. The tag rule of the specification's section 3.6
+allows this, although the same section says that a snapshot taken under older
+taps is never used. ADAPT_CYCLES then reads 65,535, the top of the block
+timer, which the specification does not state.
+
+The bridge's wait after a configuration reset holds only if the ``clk`` side's
+acknowledge is still high when the reset releases. The reset clears the
+request level at its first synchronized edge, and while ``clk`` runs the
+acknowledge falls at most three ``clk`` edges later, whatever ``rst_n`` does.
+At the minimum reset length the bridge therefore sees it low three
+``cfg_clk`` edges before the release, unless ``clk`` is stopped or has a
+period above 4 ns. Run rare stops ``clk``, which the specification neither
+allows nor rules out.

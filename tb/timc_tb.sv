@@ -202,8 +202,11 @@ module timc_tb;
   // Clocks and edge counts
   // ===========================================================================
 
-  // Edge k of clk is at (2k - 1) half periods. cfg_clk edges sit one
-  // precision step off the 0.5 ps grid of clk edges, so the two never coincide.
+  // Edge k of clk is at (2k - 1) half periods until a test stops clk. cfg_clk
+  // edges sit one precision step off the 0.5 ps grid of clk edges, so the two
+  // never coincide. A stopped clk is held low and restarts on the same grid.
+  bit clk_stopped = 0;
+
   initial begin
     clk     = 0;
     cfg_clk = 0;
@@ -211,7 +214,9 @@ module timc_tb;
     fork
       forever begin
         #(real'(clk_half_units) * 1.0e-4);
-        clk = ~clk;
+        if (!clk_stopped || clk) begin
+          clk = ~clk;
+        end
       end
       begin
         #(real'(cfg_phase_units) * 1.0e-4);
@@ -261,6 +266,7 @@ module timc_tb;
     `include "timc_tb_engine.svh"
     `include "timc_tb_boundary.svh"
     `include "timc_tb_resets.svh"
+    `include "timc_tb_rare.svh"
     `include "timc_tb_tests.svh"
   endclass
 

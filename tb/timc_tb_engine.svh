@@ -208,8 +208,10 @@
   endtask
 
   // Finds the bank that the engine reads and the output block that it holds,
-  // and computes the update from that block
-  static task automatic update_begin(input int snapshot_words, input bit capture_read, output update_context result);
+  // and computes the update from that block. A block kept from long ago is
+  // passed in, because the bench keeps only the latest output blocks.
+  static task automatic update_begin(input int snapshot_words, input bit capture_read, output update_context result,
+                                     input block_record kept = null);
     int           bank_status;
     int           generation;
     int           words [$];
@@ -251,21 +253,29 @@
     // Which output block the snapshot holds
     read_word(result.bank, 0, first);
     read_word(result.bank, 1, second);
-    match_count = 0;
-    foreach (finished_blocks[i]) begin
-      if (finished_blocks[i].words[0] === first && finished_blocks[i].words[1] === second) begin
-        result.block = finished_blocks[i];
-        match_count++;
+    if (kept != null) begin
+      if (kept.words[0] !== first || kept.words[1] !== second) begin
+        fatal($sformatf("the engine reads %s, whose words 0 and 1 (%h, %h) are not those of the kept block (%h, %h)",
+                        buffer_name(result.bank), first, second, kept.words[0], kept.words[1]));
       end
+      result.block = kept;
+    end else begin
+      match_count = 0;
+      foreach (finished_blocks[i]) begin
+        if (finished_blocks[i].words[0] === first && finished_blocks[i].words[1] === second) begin
+          result.block = finished_blocks[i];
+          match_count++;
+        end
+      end
+      if (match_count > 1) begin
+        fatal($sformatf("%s words 0 and 1 match %0d output blocks", buffer_name(result.bank), match_count));
+      end
+      if (match_count == 0) begin
+        fatal($sformatf("%s words 0 and 1 (%h, %h) match no complete output block", buffer_name(result.bank),
+                        first, second));
+      end
+      check_generation_at(result.block.first_slot - 1, result.tag, "tag of the snapshot against the generation when its block reached the output");
     end
-    if (match_count > 1) begin
-      fatal($sformatf("%s words 0 and 1 match %0d output blocks", buffer_name(result.bank), match_count));
-    end
-    if (match_count == 0) begin
-      fatal($sformatf("%s words 0 and 1 (%h, %h) match no complete output block", buffer_name(result.bank),
-                      first, second));
-    end
-    check_generation_at(result.block.first_slot - 1, result.tag, "tag of the snapshot against the generation when its block reached the output");
     if (result.capture_read && result.capture_bank == result.bank && result.capture_word !== first) begin
       fail($sformatf("word 0 of %s read during its capture was %h, expected %h", buffer_name(result.bank),
                      result.capture_word, first));
@@ -427,17 +437,24 @@
     reg_read(ADDR_ADAPT_CYCLES, result.adapt_cycles);
     last_adapt_cycles = result.adapt_cycles;
 
-    // Passes of fixed length make every block time the same
-    if (first_adapt_cycles == 0) begin
-      first_adapt_cycles = result.adapt_cycles;
-    end else if (result.adapt_cycles != first_adapt_cycles) begin
-      fail($sformatf("ADAPT_CYCLES %0d, but %0d for an earlier update", result.adapt_cycles, first_adapt_cycles));
-    end
+    // Passes of fixed length make every block time the same. A snapshot
+    // kept for more than 65,535 cycles leaves the block timer at its top value.
     lower = result.arm_lo - (result.block.first_slot + 3);
     upper = result.arm_hi - (result.block.first_slot - 2);
-    if (result.adapt_cycles < lower || result.adapt_cycles > upper) begin
-      fail($sformatf("ADAPT_CYCLES %0d, but the bench saw the block start at edge %0d and the swap armed at edges %0d to %0d",
-                     result.adapt_cycles, result.block.first_slot, result.arm_lo, result.arm_hi));
+    if (lower > 'hFFFF) begin
+      if (result.adapt_cycles != 'hFFFF) begin
+        fail($sformatf("ADAPT_CYCLES %0d for a block time of at least %0d cycles", result.adapt_cycles, lower));
+      end
+    end else begin
+      if (first_adapt_cycles == 0) begin
+        first_adapt_cycles = result.adapt_cycles;
+      end else if (result.adapt_cycles != first_adapt_cycles) begin
+        fail($sformatf("ADAPT_CYCLES %0d, but %0d for an earlier update", result.adapt_cycles, first_adapt_cycles));
+      end
+      if (result.adapt_cycles < lower || result.adapt_cycles > upper) begin
+        fail($sformatf("ADAPT_CYCLES %0d, but the bench saw the block start at edge %0d and the swap armed at edges %0d to %0d",
+                       result.adapt_cycles, result.block.first_slot, result.arm_lo, result.arm_hi));
+      end
     end
     note($sformatf("update: bank %0d tag %0d, block from edge %0d, armed at %0d..%0d, ADAPT_CYCLES %0d, error energy %0d",
                    result.bank, result.tag, result.block.first_slot, result.arm_lo, result.arm_hi,

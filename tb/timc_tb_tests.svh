@@ -1017,6 +1017,10 @@
         watchdog_ns = 80000.0;
         test_engine();
       end
+      "rare": begin
+        watchdog_ns = 120000.0;
+        test_rare();
+      end
       default: begin
         fatal($sformatf("unknown test %s", test_name));
       end
