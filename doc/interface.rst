@@ -122,7 +122,8 @@ Address         Name            Access  Content
 0x004           STATUS          RO/W1C  see below
 0x005           IRQ_MASK        RW      [11:8] interrupt enable of STATUS[11:8]
 0x006           GENERATION      RO      [7:0] active tap generation
-0x007           ADAPT_CYCLES    RO      [15:0] block time of the last update, in clk cycles
+0x007           ADAPT_CYCLES    RO      [15:0] block time of the last update, in clk cycles,
+                                        stopping at 65,535
 0x008           COMMAND         WO      [0] COMMIT: shadow load from the masters, arm swap
 0x009           BUF_ADDR        RW      [9:8] buffer (0 u_snap0, 1 u_snap1, 2 u_error,
                                         3 u_regressor), [7:0] word

@@ -265,6 +265,13 @@ current generation. A snapshot taken under older taps is never used, so no
 gradient is applied twice. While the engine waits, the capture unit may
 overwrite a full bank whose tag is old.
 
+The generation is 8 bits wide. A bank that stays full, unread and not
+overwritten, for 256 swaps carries the current generation again, and the
+engine then takes it, although its samples were taken under older taps. This
+needs 256 commits or start steps while the other bank cannot be filled, and
+it is left as a known limitation of the tag rule. The bench reaches it in run
+rare, through ``u_snap1``.
+
 3.7 Sequence and block time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -288,7 +295,7 @@ shadow load. ``ENGINE_BUSY`` is set in every state but idle.
 
 The block time is counted from the first capture write of the block's snapshot
 to the cycle in which its update arms the swap, and the engine reports the last
-one in ``ADAPT_CYCLES``. For TAPS = 3 it is the capture (256 cycles), four
+one in ``ADAPT_CYCLES``, which stops at 65,535. For TAPS = 3 it is the capture (256 cycles), four
 passes of 2,048 cycles, the filter and SRAM pipeline fill of each pass, and the
 update, about 8,600 cycles against the specification's bound of 9,000. Each
 further tap adds one pass of 2,048 cycles. With no valid samples no capture
@@ -348,7 +355,11 @@ exactly once, either before the reset or after it ends.
 ``cfg_rst_n`` alone clears the bridge's ``cfg_clk`` side and ``irq``. A request
 in flight is performed once or not at all, and it gets no ``reg_ack``. After
 the reset the bridge waits for the ``clk`` side's acknowledge to fall before
-it accepts a new request.
+it accepts a new request. While ``clk`` runs at its rated period the
+acknowledge has fallen before the minimum reset ends, so the wait matters
+only when ``clk`` is stopped or slower than 4 ns. ``clk`` may be stopped
+while ``cfg_clk`` runs. Register requests then wait for it, and a request in
+flight completes once it restarts.
 
 The minimum lengths are listed below.
 
