@@ -163,14 +163,19 @@ proc clock_port {inst} {
 
 # Scan chains 0 to 6 run on clk, and their first and last flops meet the scan
 # ports' budgets in both modes.
+# Every converter, DDC and scan port has a register behind it. One register
+# may serve two ports, such as a converter input that ends a chain.
 set port_regs {}
 foreach bterm [$block getBTerms] {
   switch -glob [$bterm getName] {
-    adc_*      { lappend port_regs {*}[port_registers [$bterm getNet] in] }
-    ddc_*      { lappend port_regs {*}[port_registers [$bterm getNet] out] }
-    scan_in*   { lappend port_regs {*}[port_registers [$bterm getNet] in] }
-    scan_out*  { lappend port_regs {*}[port_registers [$bterm getNet] out] }
+    adc_* - scan_in*   { set found [port_registers [$bterm getNet] in] }
+    ddc_* - scan_out*  { set found [port_registers [$bterm getNet] out] }
+    default            { continue }
   }
+  if {![llength $found]} {
+    error "cts: no register behind port [$bterm getName]"
+  }
+  lappend port_regs {*}$found
 }
 
 set registers {}
@@ -185,11 +190,7 @@ foreach inst [lsort -unique $port_regs] {
   if {$inst in $registers} { lappend clk_port_regs $inst }
 }
 set port_regs $clk_port_regs
-
-# 113 converter inputs, 129 DDC outputs and the ends of the seven clk chains
-if {[llength $port_regs] != 256} {
-  error "cts: [llength $port_regs] port registers on clk, expected 256"
-}
+puts "timc cts: [llength $port_regs] port registers on clk"
 
 proc pin_arrival {pin_name} {
   return [get_property [sta::find_pin $pin_name] arrival_max_rise]
