@@ -246,7 +246,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/1_synth.v views
 	exit $$status
 
 # The targets that signoff does not measure, on the final layout
-own-checks: scan-shift xcheck check-floorplan
+own-checks: scan-shift xcheck check-floorplan check-views
 	$(MAKE) --no-print-directory -k targets \
 	  TARGET_NETLIST=$(BUILD)/6_final.v \
 	  TARGET_SPEF=$(BUILD)/6_final.spef \

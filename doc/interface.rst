@@ -254,37 +254,8 @@ but ID and TAPS.
 7. Integration views
 --------------------
 
-``make views`` writes the hand-off views of the routed block into
-``build/timc/views/``. They are listed in the table below.
-
-====================  ==============================================================
-File                  Content
-====================  ==============================================================
-``timc.gds``          layout, with the SRAM as an empty cell of its LEF's name
-``timc.lef``          abstract: outline, signal pins on M4 (west, east) and M5
-                      (north, south), supply pins on M8 and M9, every layer blocked
-``timc_ss.lib``       timing view at SS (0.63 V, 100 C), library ``timc_ss``
-``timc_ff.lib``       timing view at FF, library ``timc_ff``
-``timc.v``            final netlist, without fillers and taps
-``timc.spef``         parasitics extracted from the final layout
-``timc_func.sdc``     functional constraints of the block
-``timc_shift.sdc``    scan-shift constraints of the block
-====================  ==============================================================
-
-Each timing view is written in a session with only its own corner loaded,
-from the functional constraints without the port drivers and loads, which the
-top brings. The clock-to-output arcs therefore include the block's clock
-insertion delay and no driver delay.
-
-The views carry no on-chip variation. OpenSTA's model writer sets the SDC's
-5% derates (10% on the SRAM, which has a typical view only) aside, so at SS
-the views are about 30 ps optimistic against the block's own sign-off timing
-(``clk`` to ``ddc_data[0]`` 627 ps in the view, 659 ps derated). The top must
-either time the block flat from ``timc.v`` and ``timc.spef`` or keep 30 ps of
-margin on the block's ports.
-
-The supply straps on M8 and M9 are the block's supply pins, and the abstract
-blocks M1 to M9 over the whole outline. The top joins the block's supply by
-connecting its own grid to those pins. The SDC files source the sign-off
-tool's helper for the mean clock arrival, so they are read with that tool
-installed.
+``make views`` writes the hand-off views of the routed block (GDS, LEF,
+Liberty and SPEF at SS and FF, netlist, functional and scan-shift SDC) into
+the build folder's ``views/`` folder, and ``make check-views`` compares them
+with the routed block. Their content, what they leave out and how a parent
+uses them are given in the timc integration notes, section 2.
