@@ -7,9 +7,10 @@ timc design review
 
 The plan of timc was reviewed against the customer's requirements by working
 concrete cases through it: ordinary operation, limits and errors and mode
-changes, and budgets. A second reading of the plan added S1 to S3, and work on
-the specification and RTL added the later findings. Every finding that held is
-listed below with the test or run that covers it. Bench runs are named by their
+changes, and budgets. A second reading of the plan added S1 to S3, work on the
+specification and RTL added L1 to L7, and the closure of the routed block
+added C1 to C8. Every finding that held is listed below with the test or run
+that covers it, and a finding that is still open says so. Bench runs are named by their
 plusargs (``test=...``), and flow runs by their stage.
 
 .. list-table:: Review findings
@@ -231,3 +232,91 @@ plusargs (``test=...``), and flow runs by their stage.
        Block time grows by one cycle a pass, and every buffer, accumulator and
        master stays bit for bit the same.
      - Global route of the TAPS = 4 run (runs/); the unit and top testbenches
+   * - C1
+     - Sign-off's clock check on run m7-grid-eco put the converter valid
+       register ``u_array.stage1_valid`` 49.1 ps from the mean clock arrival at
+       SS, against 44.45 ps. The flow traced port registers through buffers
+       only, so the synchronous reset gate in front of it hid it from the
+       tree's skew moves, and it hung three wire buffers below a leaf.
+     - high
+     - Open. Port registers are traced through combinational logic, the valid
+       register is put back beside its pin before the tree is built, and it
+       is clocked through the input gate with the data register. No layout
+       has been built with the fix yet.
+     - signoff timing (clocks) on the next full run
+   * - C2
+     - Idle power on run m7-grid-eco was 16.0% of full load at TT and 20.0% at
+       SS, against 15%. The clock tree up to the gates and the ungated input
+       registers, which the bench fills with random data while ``adc_valid``
+       is low, drew most of it (0.65 mW of the 2.91 mW at SS behind and in
+       the data input register).
+     - high
+     - Open. The data input register loads through a clock gate enabled by
+       ``adc_valid``. The tree up to the gates stays, and whether the gate
+       alone brings idle power within 15% is not yet measured.
+     - Power ratios (``scripts/power_ratios.sh``) on the next run's final
+       netlist
+   * - C3
+     - The locked limit of 104,000 cells is twice the planned 52,000, and the
+       specification did not say so, so a reader could take the limit for the
+       planned size.
+     - low
+     - The specification's size section states the limit as a ceiling at
+       twice the planned size, and the README compares the count (49,806
+       synthesized) with the planned 52,000.
+     - signoff size check; README results table
+   * - C4
+     - No run showed an engine update read from ``u_snap1``, because with
+       valid in every cycle the engine always took ``u_snap0``. The engine
+       takes ``u_snap1`` only when the 8-bit generation has come round to its
+       tag, 256 swaps after the fill, so it then uses a snapshot taken under
+       taps 256 generations old, and ``ADAPT_CYCLES`` stops at 65,535.
+     - medium
+     - The specification states the wrap as a known limitation of the tag
+       rule and the ceiling of ``ADAPT_CYCLES``. The RTL is unchanged, so the
+       limitation stays.
+     - test=rare: 254 commits, then the update from ``u_snap1`` against the
+       model
+   * - C5
+     - No run showed the bridge waiting for the ``clk`` side's acknowledge to
+       fall after a configuration reset. With ``clk`` running the acknowledge
+       has fallen before the minimum reset ends, so the wait acts only when
+       ``clk`` is stopped or slower than 4 ns.
+     - medium
+     - The specification allows ``clk`` to stop while ``cfg_clk`` runs and
+       states when the wait acts.
+     - test=rare: ``clk`` stopped with the acknowledge high, ``cfg_rst_n``
+       pulsed, then a write and its read-back
+   * - C6
+     - The hand-off views had no check of their own. The abstract blocked M8
+       and M9 over the whole outline, so the supply pins lay under an
+       obstruction. The SDC views sourced the sign-off tool's procedures, which a
+       parent's tools lack, and the one SPEF file did not say which corners
+       it served.
+     - medium
+     - ``make check-views`` holds the LEF to the final database and the port
+       table of the interface specification, and each Liberty view's port and
+       clock tree arcs to flat timing of the routed block within 2 ps or 2%.
+       The abstract keeps M8 and M9 free but for the supply pins, the SDC
+       views name their reference registers, and each corner has its own
+       SPEF, whose header says that both hold one extraction.
+     - ``make check-views`` on the views of run m7-grid-eco (pass);
+       ``tests/views/doctor_views.sh`` (the check fails on each of five
+       doctored items)
+   * - C7
+     - Each output of a Liberty view has one clock-to-output arc, the latest,
+       which the parent's hold check uses too. At ``ddc_data`` the earliest
+       flat arrival is 23.5 ps earlier at SS and 10.9 ps at FF (run
+       m7-grid-eco), so hold at the DDC is optimistic by that much with the
+       views.
+     - medium
+     - Open. The model writer gives one arc, so the integration notes give the
+       margin, or the parent times the block flat.
+     - ``make check-views`` reports the figure for every output group
+   * - C8
+     - The scan chains are stitched by location, and the views hold neither
+       their order nor their lengths, which test generation at the top needs.
+     - low
+     - Open. The integration notes give the lengths and polarities of run
+       m7-grid-eco, and the order stays in the build folder.
+     - scan shift simulation (``make scan-shift``)

@@ -1,0 +1,356 @@
+======================
+timc integration notes
+======================
+
+Integration datasheet
+=====================
+
+1. Design
+---------
+
+timc is the background mismatch-correction filter bank of one 8-way
+time-interleaved 9 GS/s receive converter, hardened as a flat ASAP7 macro
+that runs at 1.125 GHz. The transceiver holds one instance for each of its
+four receive converters. Each instance takes the converter's deserialized
+samples on its west edge, hands corrected samples to the DDC on its east edge,
+and is controlled through a register port on its north edge. Its ports,
+registers and handshakes are given in the timc interface specification, and
+its function in the timc specification.
+
+The figures in these notes come from run m7-grid-eco (commit 20dcd70), whose
+final database was copied unchanged into its own build folder, where
+``make views`` and ``make check-views`` were run. Each table names its run, so
+that a later run can replace its figures.
+
+2. Hand-off views
+-----------------
+
+``make views`` writes the views listed below into ``views/`` of the build
+folder. Every view names the build folder and the commit that made it in its
+header, marked ``-dirty`` if the checkout held changes. The GDS has no comment
+record, so it carries that line in its library name.
+
+====================  ==============================================================
+File                  Content
+====================  ==============================================================
+``timc.gds``          layout, with each SRAM as an empty cell of its LEF's name
+``timc.lef``          abstract with outline, signal pins, supply pins and obstructions
+``timc_ss.lib``       timing view at SS (0.63 V, 100 C), library ``timc_ss``
+``timc_ff.lib``       timing view at FF (0.77 V, 0 C), library ``timc_ff``
+``timc_ss.spef``      parasitics for the SS view
+``timc_ff.spef``      parasitics for the FF view, the same extraction as for SS
+``timc.v``            final netlist, without fillers, taps and supply ports
+``timc_func.sdc``     functional mode constraints of the block
+``timc_shift.sdc``    scan shift mode constraints of the block
+====================  ==============================================================
+
+The platform has a single RC set, which the flow and sign-off extract alike,
+so both Liberty views are timed with one extraction and the two SPEF files
+hold the same parasitics. Each Liberty view is written in a session that
+loads only its own corner, because with both corners loaded the fast view
+takes the slow clock-to-output. The views' constraints leave out the port
+drivers and loads, so the arcs hold no driver delay. The block's own SDC finds
+the register nearest the mean clock arrival with a procedure of the sign-off
+tool. The SDC views name that register's clock pin instead, as chosen on this
+layout at SS and FF together, so they are read without that procedure.
+
+``make check-views`` compares the views with the final database and its
+parasitics. It requires the LEF's size, pins, sides and layers to equal the
+database and the port table of the timc interface specification, M1 to M7 to
+be blocked over the whole outline, and the supply pins to equal the M8 and M9
+straps of the grid. It times the routed block flat at each corner without
+derates and with ideal ports, and requires every setup and hold arc of the
+converter and register inputs, every clock-to-output arc of the DDC and
+register outputs, and the clock tree arcs to agree within 2 ps or 2%,
+whichever is larger. Any missing section, figure or unparsed line fails it.
+On run m7-grid-eco it passed with 1,388 LEF figures and 932 timing figures at
+each corner, and the largest difference was 1.38 ps (``reg_rdata[11]`` at SS,
+where the view reads the driver's table without the block's own wire load).
+It failed, as intended, on copies with one arc moved by 10 ps, one pin moved
+by four tracks, a Liberty view cut short, a missing obstruction and a missing
+header line.
+
+3. Outline and pins
+-------------------
+
+The outline of run m7-grid-eco is listed below.
+
+======================  ===========================================
+Item                    Value
+======================  ===========================================
+Outline (die)           213.408 x 109.080 um, 23,279 um2
+Core                    211.680 x 105.840 um, origin (0.864, 2.160)
+Margin to the core      0.864 um west and east, 2.160 um south,
+                        1.080 um north
+Placement grid          rows of 0.270 um, sites of 0.054 um
+======================  ===========================================
+
+Every signal pin is a rectangle on the die edge, on a track of its layer (pitch
+0.048 um, offset 0.012 um). The pins on the west and east edges are 0.084 x
+0.024 um on M4, and those on the north and south edges are 0.024 x 0.084 um on
+M5. The pins of run m7-grid-eco are listed below by edge.
+
+======  =====  =====  ======================  =========================================
+Edge    Layer  Pins   Span along the edge     Ports
+======  =====  =====  ======================  =========================================
+west    M4     115    y 88.464 to 107.808 um  ``adc_data``, ``adc_valid``, ``clk``,
+                                              ``rst_n``
+east    M4     129    y 88.464 to 107.856 um  ``ddc_data``, ``ddc_valid``
+north   M5     80     x 98.064 to 113.232 um  ``cfg_clk``, ``cfg_rst_n``, ``reg_*``,
+                                              ``irq``
+south   M5     17     x 64.080 to 149.280 um  ``scan_en``, ``scan_in``, ``scan_out``
+======  =====  =====  ======================  =========================================
+
+The converter and DDC pins run from north to south in the folded phase order
+0, 7, 1, 6, 2, 5, 3, 4, each phase with its bits in ascending order, and
+``rst_n``, ``clk`` and ``adc_valid`` sit between phases 6 and 2 on the west
+edge, ``ddc_valid`` at the same place on the east edge. On the north edge
+``cfg_clk`` is at the centre (x = 106.704 um), with the inputs to its west and
+``reg_ack``, ``irq`` and ``reg_rdata`` to its east, 0.192 um apart. Each
+chain's ``scan_in`` stands beside its ``scan_out`` on the south edge, with
+``scan_en`` in the middle.
+
+4. Supplies
+-----------
+
+The block has one supply pair, VDD and VSS, at the nominal voltage of each
+corner. Its grid runs from M1 rails through straps on M5, M6 and M7 to the
+straps on M8 and M9, which are the block's supply pins. The pins of run
+m7-grid-eco are listed below.
+
+=====  =========  ======  =====  =====  ==================  ==============================
+Layer  Direction  Net     Count  Width  First strap         Extent
+=====  =========  ======  =====  =====  ==================  ==============================
+M8     east-west  VSS     10     1.6    y 1.604 to 3.204    x 0.864 to 212.544
+M8     east-west  VDD     10     1.6    y 4.304 to 5.904    x 0.864 to 212.544
+M9     north      VSS     20     1.6    x 2.064 to 3.664    y 1.604 to 108.009
+M9     north      VDD     20     1.6    x 4.764 to 6.364    y 2.151 to 108.009
+=====  =========  ======  =====  =====  ==================  ==============================
+
+Widths and positions are in um, and each set of straps repeats every 10.8 um.
+The straps end inside the outline, so the parent joins them by overlap and not
+by abutment. The parent continues its own M8 and M9 grid across the block at
+the same pitch and offsets, so that its straps lie on the block's pins, or
+joins the pins from a macro grid. Any other parent shape on M8 or M9 over the
+block must keep the layer's spacing to the pins. Note that the cut between M8
+and M9 needs an explicit cut pitch (0.114 um), because the default via array
+breaks the GDS merge.
+
+5. Blockages and halo
+---------------------
+
+The LEF blocks M1 to M7 and the threshold-voltage implant layers over the
+whole outline. M8 and M9 carry no obstruction, and the block holds nothing on
+them but its supply pins, since sign-off's routing check keeps signals on M1
+to M7. The parent therefore routes no signal across the block, and uses M8 and
+M9 over it only for its grid.
+
+The parent keeps a placement halo of 2.16 um (eight rows) around the block,
+as the block does around its own SRAMs. The halo leaves the parent's router
+room to reach the pins on M4 and M5 at the edge, and rows that stop at the
+halo keep their well taps.
+
+6. Static IR drop
+-----------------
+
+The block's static drop was measured by sign-off from ideal supplies at the
+20 M9 pin shapes of each rail, with each SRAM counted as 3 mW. The
+specification allows 3% on each rail for the whole path from the parent's
+supply to the cells, and the drops of the two levels add. The block is given
+1.0%, which covers its measured drop, and the parent keeps 2.0% from its
+supply to the block's M8 and M9 pins. The figures of run m7-grid-eco are
+listed below.
+
+=====  ====================  ===================  ====================
+Rail   Block drop            Block share          Parent share
+=====  ====================  ===================  ====================
+VDD    0.99% (6.93 mV)       1.0%                 2.0%
+VSS    0.81% (5.69 mV)       1.0%                 2.0%
+=====  ====================  ===================  ====================
+
+7. Clocks
+---------
+
+``clk`` (1.125 GHz) and ``cfg_clk`` (250 MHz) are asynchronous to each other,
+and every path between them ends on a two-flop synchronizer or a qualified
+register. The parent treats them as asynchronous and adds no timing path
+between them.
+
+The clock insertion delays inside the block are listed below. They were
+measured on the routed block of run m7-grid-eco, flat, one corner at a time,
+without derates and with an ideal edge at the clock pin, which are the
+conditions of the views. The register mean is the mean arrival at every
+register's clock pin, the reference from which the port budgets count. The
+earliest ``clk`` sinks are the SRAM clock pins.
+
+=========  ======  ===============  =============  =============
+Clock      Corner  Earliest sink    Latest sink    Register mean
+=========  ======  ===============  =============  =============
+clk        SS      259.6 ps         471.5 ps       379.1 ps
+clk        FF      159.9 ps         288.6 ps       230.3 ps
+cfg_clk    SS      111.5 ps         120.5 ps       115.5 ps
+cfg_clk    FF      66.7 ps          71.6 ps        68.9 ps
+=========  ======  ===============  =============  =============
+
+The parent balances each instance's ``clk`` pin so that the block's register
+mean lines up with the clocks of the converter's retiming stage and of the
+DDC's capture registers, and likewise ``cfg_clk`` with the register port's
+master. The pin is therefore a sink whose insertion delay is the register
+mean, at SS and at FF. The Liberty views carry the earliest and latest sink as
+their clock tree arcs, and the parent checks setup and hold at the boundary
+with the views' port arcs, which hold the block's own clock latency to each
+port register. The balance is taken from views of the routed block, because
+the insertion delay changes until the block is routed.
+
+8. Port budgets
+---------------
+
+The block was signed off with the port budgets listed below, from its
+functional constraints. Each delay counts from the clock edge at the
+register nearest the register mean. Every port was driven by a BUFx4 and
+loaded with 10 fF, and the clocks carried a setup uncertainty of 27 ps
+(``clk``) and 120 ps (``cfg_clk``) and a hold uncertainty of 8 ps.
+
+=========================================  =========  ============  =============
+Ports                                      Clock      Input delay   Output delay
+=========================================  =========  ============  =============
+``adc_valid``, ``adc_data``                clk        0 to 578 ps
+``ddc_valid``, ``ddc_data``                clk                      0 to 400 ps
+``reg_req``, ``reg_we``, ``reg_addr``,     cfg_clk    0 to 2.0 ns
+``reg_wdata``
+``reg_ack``, ``reg_rdata``, ``irq``        cfg_clk                  0 to 2.0 ns
+``scan_in[6:0]``, ``scan_out[6:0]``        clk        0 to 356 ps   0 to 356 ps
+``scan_in[7]``, ``scan_out[7]``            cfg_clk    0 to 1.6 ns   0 to 1.6 ns
+=========================================  =========  ============  =============
+
+The parent must deliver the converter's data at the pins within 578 ps after
+the clock edge at the block's register mean, and must not change it before
+that edge. The block in turn delivers the DDC data at its pins at least 400
+ps before the next edge at the register mean, and holds it until the edge
+itself. The resets
+(``rst_n``, ``cfg_rst_n``) are asynchronous to both clocks and enter two-flop
+synchronizers, so they carry no hold check and are bounded to 889 ps from the
+pin to the synchronizers inside the block. The scan ports carry no data in
+functional mode. In scan shift mode every port has 4.0 ns of the 10 ns period
+on its own clock.
+
+9. Power
+--------
+
+The power of run m7-grid-eco is listed below. The standard-cell figures come
+from the testbench's idle, partial and workload runs on the final netlist
+with its parasitics. The SRAM figure comes from sign-off's power check on the
+workload at TT, from the SRAM's typical-only Liberty, so it is an estimate,
+and the bench figures leave the SRAMs out. The power ratios of the
+specification are taken on the standard cells alone.
+
+=======  ======  =======================  ================  =============
+Load     Corner  Standard cells (mW)      SRAMs (mW)        Run
+=======  ======  =======================  ================  =============
+idle     TT      2.78                     not measured      m7-grid-eco
+idle     SS      2.91                     not measured      m7-grid-eco
+partial  TT      12.50                    not measured      m7-grid-eco
+partial  SS      10.67                    not measured      m7-grid-eco
+full     TT      17.44                    24.65 (estimate)  m7-grid-eco
+full     SS      14.54                    not measured      m7-grid-eco
+=======  ======  =======================  ================  =============
+
+Idle power is 16.0% of full load at TT and 20.0% at SS, above the
+specification's 15%, and partial load is 71.7% and 73.4%. The IR analysis
+counts each SRAM as 3 mW, 12 mW for the four, in place of the estimate above.
+
+10. Four instances in the transceiver
+-------------------------------------
+
+The four instances stand in one column, all in orientation R0, so that each
+faces its converter with its west edge and its DDC with its east edge. A
+mirror about the vertical axis would turn the converter pins away from the
+converter, and a mirror about the horizontal axis reverses the phase order on
+both edges and puts the register port on the south edge, so neither is used.
+
+The instances are placed with the same x origin and a y pitch of 129.6 um,
+which leaves a channel of 20.52 um between neighbours. The pitch is a whole
+number of grid periods (12 x 10.8 um), rows (480) and M4 and M5 tracks, so
+that the parent's M8 and M9 straps lie on the pins of all four instances. The
+channel holds the halo of both instances and the register port's 80 wires of
+the lower instance and the 17 scan wires of the upper one. The column is
+497.88 um tall and 213.408 um wide. These figures are derived from the pin
+counts and the grid, and no parent layout has been built with them.
+
+11. Resets
+----------
+
+Both resets are active low and act synchronously, each through a two-flop
+synchronizer in its own clock domain, so each clock must run while its reset
+is held. At power-up both resets are asserted together and each is held for
+at least its minimum length, which is listed below from the timc
+specification, section 5.
+
+=============  =========  ====================  =============================================
+Reset          Clock      Minimum length        Clears
+=============  =========  ====================  =============================================
+``rst_n``      clk        16 ``clk`` cycles     the ``clk`` domain, taps and adaptation state
+``cfg_rst_n``  cfg_clk    5 ``cfg_clk`` cycles  the bridge's ``cfg_clk`` side and ``irq``
+=============  =========  ====================  =============================================
+
+After ``rst_n`` ends, the first vector accepted is the one sampled at the
+second ``clk`` edge at which ``rst_n`` is high, and ``ddc_valid`` follows it 6
+cycles later. The register port accepts no request while either reset is in
+effect inside the bridge, and its outcome for a request in flight at a reset
+is given in the timc interface specification, sections 5 and 6. ``clk`` may
+be stopped while ``cfg_clk`` runs, and register requests then wait for it.
+
+12. Scan
+--------
+
+The design is full scan with eight chains, stitched by location, so their
+lengths and order change with each layout. No chain mixes clocks, so no
+lockup latch is needed. In scan shift mode ``scan_en`` is high, which opens
+every clock gate and holds the SRAMs' chip enable low, and both clocks run at
+100 MHz. The chains of run m7-grid-eco are listed below, with the output
+polarity that the scan shift simulation on its final netlist found.
+
+=====  =======  ======  ===============
+Chain  Clock    Flops   ``scan_out``
+=====  =======  ======  ===============
+0      clk      839     inverted
+1      clk      839     inverted
+2      clk      839     inverted
+3      clk      841     inverted
+4      clk      839     inverted
+5      clk      839     inverted
+6      clk      834     true
+7      cfg_clk  82      true
+=====  =======  ======  ===============
+
+The 5,952 flops are listed in chain order in the build folder beside the
+final database, and the views do not include that list.
+
+13. What the views leave out
+----------------------------
+
+The views omit the items listed below, and figures that rest on them are
+estimates.
+
+- On-chip variation. The Liberty views hold nominal delays, without the 5%
+  derate on cells and nets and the 10% on the SRAMs that sign-off applies.
+  With the derates, the worst converter setup and hold arcs and the latest DDC
+  clock-to-output move by up to 36 ps at SS and 20 ps at FF (run m7-grid-eco,
+  flat timing of the routed block), so the parent either times the block flat
+  from the netlist and SPEF or keeps that margin on the block's ports.
+- An early clock-to-output. Each output has one clock-to-output arc, the
+  latest one, which serves hold as well. The earliest flat arrival is up to
+  10.9 ps earlier at FF and 23.5 ps at SS (``ddc_data``, run m7-grid-eco), so
+  hold at the DDC's capture registers is that much optimistic with the views.
+- Input slew. The setup and hold arcs are scalars taken with an ideal edge at
+  each input, so the parent drives every input at least as strongly as a BUFx4,
+  the driver of the block's own sign-off.
+- SRAM corners. The SRAM macro has a typical view only, which both Liberty
+  views and the SRAM power use. The earliest ``clk`` sink and the SRAM power
+  are therefore estimates.
+- Power. The Liberty views carry no power data, and section 9 gives the
+  figures.
+- SRAM layout and antenna data. The GDS holds each SRAM as an empty cell, and
+  the LEF carries no antenna areas, so the parent's DRC, LVS and antenna checks
+  cannot see inside the block.
+- Supply ports and physical cells in the netlist, and the scan chain order.
