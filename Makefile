@@ -187,7 +187,7 @@ VIEW_CORNERS := ss ff
 VIEW_FILES   := $(VIEWS)/timc.gds $(VIEWS)/timc.lef $(VIEWS)/timc.v \
                 $(VIEWS)/timc_func.sdc $(VIEWS)/timc_shift.sdc \
                 $(VIEW_CORNERS:%=$(VIEWS)/timc_%.lib) \
-                $(VIEW_CORNERS:%=$(VIEWS)/timc_%.spef)
+                $(VIEW_CORNERS:%=$(VIEWS)/timc_%.spef) $(VIEWS)/timc_scan.txt
 VIEW_COMMON  := flow/views_common.tcl
 TCLSH        := $(PINNED) tclsh
 
@@ -220,6 +220,10 @@ $(VIEW_CORNERS:%=$(VIEWS)/timc_%.spef): $(VIEWS)/timc_%.spef: $(BUILD)/6_final.s
 
 $(VIEWS)/timc.v: $(BUILD)/6_final.v $(call stamp,flow/views_copy.tcl $(VIEW_COMMON)) | $(VIEWS)
 	$(TCLSH) flow/views_copy.tcl netlist $< $@
+
+# The chain order that scan stitching wrote, for test generation at the top
+$(VIEWS)/timc_scan.txt: $(BUILD)/3_2_scan_stitch.odb $(call stamp,flow/views_copy.tcl $(VIEW_COMMON)) | $(VIEWS)
+	$(TCLSH) flow/views_copy.tcl scan $(BUILD)/scan_chains.txt $@
 
 $(VIEWS)/timc.gds: $(BUILD)/6_final.gds $(call stamp,flow/views_copy.tcl $(VIEW_COMMON)) | $(VIEWS)
 	$(TCLSH) flow/views_copy.tcl gds $< $@

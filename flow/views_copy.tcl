@@ -63,6 +63,52 @@ switch -- $kind {
     file rename -force $target.part $target
   }
 
+  scan {
+    # The chain order as scan_stitch wrote it: chain, position from scan_in,
+    # instance. Each flop is a scan flop whose QN drives the next SI, so the
+    # data inverts at every stage. Inverters that repair put on a chain would
+    # add to that, so the view gives lengths, and the scan shift simulation of
+    # the final netlist gives each chain's polarity.
+    set in [open $source r]
+    set lengths {}
+    set body ""
+    set number 0
+    while {[gets $in line] >= 0} {
+      incr number
+      if {![regexp {^(\d+) (\d+) (\S+)$} $line -> chain position inst]} {
+        error "views_copy: line $number of $source is not 'chain position instance': $line"
+      }
+      set expected [expr {[dict exists $lengths $chain] ? [dict get $lengths $chain] : 0}]
+      if {$position != $expected} {
+        error "views_copy: chain $chain has position $position where $expected was due"
+      }
+      dict set lengths $chain [expr {$expected + 1}]
+      append body "$chain $position $inst\n"
+    }
+    close $in
+    if {[dict size $lengths] != 8} {
+      error "views_copy: $source holds [dict size $lengths] chains, not 8"
+    }
+    set lines [list \
+      "$name     scan chain order of the routed timc block" \
+      [view_source] \
+      "Each line: chain, position counted from scan_in\[chain\], flop instance." \
+      "Every flop's QN drives the next SI, so the data inverts at each stage; the" \
+      "scan shift simulation of the final netlist gives each chain's polarity." \
+      "Shift with scan_en = 1 on clk, which also opens every clock gate; chain N" \
+      "runs from scan_in\[N\] to scan_out\[N\]."]
+    foreach chain [lsort -integer [dict keys $lengths]] {
+      set length [dict get $lengths $chain]
+      lappend lines "chain $chain: $length flops"
+    }
+    set part $target.body
+    set out [open $part w]
+    puts -nonewline $out $body
+    close $out
+    write_view $target [view_header # $lines] $part
+    file delete $part
+  }
+
   default {
     error "views_copy: unknown view kind '$kind'"
   }

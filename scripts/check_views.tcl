@@ -91,7 +91,7 @@ proc read_pin_table {file} {
 # ==============================================================================
 
 set view_names {timc.gds timc.lef timc.v timc_func.sdc timc_shift.sdc
-                timc_ss.lib timc_ff.lib timc_ss.spef timc_ff.spef}
+                timc_ss.lib timc_ff.lib timc_ss.spef timc_ff.spef timc_scan.txt}
 
 proc view_source {file} {
   set in [open $file r]

@@ -302,7 +302,7 @@ MIN_SHARE = 0.75
 CONTEXT = 12 * um
 VERTICAL_WEIGHT = 0.5
 RING = [pya.Point(int(distance * um * dx), int(distance * um * dy))
-        for distance in range(8, 40, 2)
+        for distance in range(8, 80, 2)
         for dx, dy in ((0, 1), (0, -1), (1, 0), (-1, 0), (0.7, 0.7), (-0.7, 0.7), (0.7, -0.7), (-0.7, -0.7))]
 
 leaders = []
@@ -328,20 +328,26 @@ for key, title, _, _ in sorted(GROUPS, key=lambda entry: -counts[entry[0]]):
     spot = max(centres(), key=lambda point: area_in(key, pya.Box(point, point).enlarged(4 * um, 4 * um)))
     if area_in(key, pya.Box(spot, spot).enlarged(4 * um, 4 * um)) == 0:
         raise PictureError(f'no cells of {title} to label')
+    placed = None
     for offset in RING:
-        box = tag_box(title, spot + offset)
-        if free(box):
+        for vertical in (False, True):
+            box = tag_box(title, spot + offset, vertical)
+            if free(box):
+                placed = (box, vertical)
+                break
+        if placed is not None:
             break
-    else:
+    if placed is None:
         raise PictureError(f'no room for the label of {title}')
-    leaders.append((title, spot, box))
+    box, vertical = placed
+    leaders.append((title, spot, box, vertical))
     taken.append(box)
 
-for title, spot, box in leaders:
+for title, spot, box, vertical in leaders:
     end = pya.Point(min(max(spot.x, box.left), box.right), min(max(spot.y, box.bottom), box.top))
     top.shapes(layer_of['leader']).insert(pya.Path([spot, end], int(0.35 * um)))
     top.shapes(layer_of['leader']).insert(pya.Box(spot, spot).enlarged(int(0.8 * um), int(0.8 * um)))
-    put_tag(title, box.center())
+    put_tag(title, box.center(), vertical)
 
 # ==============================================================================
 # Title and legend
