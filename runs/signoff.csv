@@ -11,16 +11,16 @@ timc,bench_partial_load_from_ns,1729.1
 timc,bench_partial_load_to_ns,12397.1
 timc,bench_samples_per_cycle,8
 timc,bench_taps_per_phase,4
-timc,cell_area_um2,7770.67
+timc,cell_area_um2,7732.02
 timc,core_area_um2,22404.2
 timc,die_area_um2,23278.5
 timc,excepted_endpoints,292
 timc,exceptions,14
-timc,hold_slack_ns,0.004859
+timc,hold_slack_ns,0.003236
 timc,max_delays_ns,0.889
 timc,period_ns,0.889
-timc,power_mw,42.0056
-timc,setup_slack_ns,0.006074
-timc,synth_cells,49806
-timc,timed_endpoints,25522
-timc,wire_length_um,308627
+timc,power_mw,41.4282
+timc,setup_slack_ns,0.006484
+timc,synth_cells,49463
+timc,timed_endpoints,25524
+timc,wire_length_um,302010
