@@ -239,11 +239,12 @@ plusargs (``test=...``), and flow runs by their stage.
        only, so the synchronous reset gate in front of it hid it from the
        tree's skew moves, and it hung three wire buffers below a leaf.
      - high
-     - Open. Port registers are traced through combinational logic, the valid
+     - Port registers are traced through combinational logic, the valid
        register is put back beside its pin before the tree is built, and it
-       is clocked through the input gate with the data register. No layout
-       has been built with the fix yet.
-     - signoff timing (clocks) on the next full run
+       is clocked through the input gate with the data register. On run
+       input-gate the worst port register sits 22.7 ps from the mean at SS,
+       and none of the 255 is over the bound.
+     - signoff timing (clocks) on run input-gate (pass)
    * - C2
      - Idle power on run m7-grid-eco was 16.0% of full load at TT and 20.0% at
        SS, against 15%. The clock tree up to the gates and the ungated input
@@ -251,19 +252,20 @@ plusargs (``test=...``), and flow runs by their stage.
        is low, drew most of it (0.65 mW of the 2.91 mW at SS behind and in
        the data input register).
      - high
-     - Open. The data input register loads through a clock gate enabled by
-       ``adc_valid``. The tree up to the gates stays, and whether the gate
-       alone brings idle power within 15% is not yet measured.
-     - Power ratios (``scripts/power_ratios.sh``) on the next run's final
-       netlist
+     - The data and valid input registers load through a clock gate enabled
+       by ``adc_valid``, and the clock tree's delay chains are built from
+       BUFx4 in place of BUFx12. On run input-gate idle power is 12.9% of
+       full load at SS and 9.3% at TT, and partial load 72.5% and 71.1%.
+     - Power ratios (``scripts/power_ratios.sh``) on the final netlist and
+       parasitics of run input-gate
    * - C3
      - The locked limit of 104,000 cells is twice the planned 52,000, and the
        specification did not say so, so a reader could take the limit for the
        planned size.
      - low
      - The specification's size section states the limit as a ceiling at
-       twice the planned size, and the README compares the count (49,806
-       synthesized) with the planned 52,000.
+       twice the planned size, and the README compares the count (49,463
+       synthesized on run input-gate) with the planned 52,000.
      - signoff size check; README results table
    * - C4
      - No run showed an engine update read from ``u_snap1``, because with
@@ -317,6 +319,8 @@ plusargs (``test=...``), and flow runs by their stage.
      - The scan chains are stitched by location, and the views hold neither
        their order nor their lengths, which test generation at the top needs.
      - low
-     - Open. The integration notes give the lengths and polarities of run
-       m7-grid-eco, and the order stays in the build folder.
-     - scan shift simulation (``make scan-shift``)
+     - The views hold the chain order as ``timc_scan.txt``, with each chain's
+       length, and the integration notes give the lengths and polarities of
+       run input-gate.
+     - scan shift simulation (``make scan-shift``); ``make views`` on run
+       input-gate

@@ -17,10 +17,11 @@ and is controlled through a register port on its north edge. Its ports,
 registers and handshakes are given in the timc interface specification, and
 its function in the timc specification.
 
-The figures in these notes come from run m7-grid-eco (commit 20dcd70), whose
-final database was copied unchanged into its own build folder, where
-``make views`` and ``make check-views`` were run. Each table names its run, so
-that a later run can replace its figures.
+The figures in these notes come from run input-gate (commit 68995ee), the
+run of record, in which ``make signoff`` built the block from a clean checkout
+and ran ``make views`` and ``make check-views`` on it. A figure from an earlier
+run names that run. Each table names its run, so that a later run can replace
+its figures.
 
 2. Hand-off views
 -----------------
@@ -42,6 +43,7 @@ File                  Content
 ``timc.v``            final netlist, without fillers, taps and supply ports
 ``timc_func.sdc``     functional mode constraints of the block
 ``timc_shift.sdc``    scan shift mode constraints of the block
+``timc_scan.txt``     scan chain order: chain, position from ``scan_in``, flop instance
 ====================  ==============================================================
 
 The platform has a single RC set, which the flow and sign-off extract alike,
@@ -63,8 +65,8 @@ derates and with ideal ports, and requires every setup and hold arc of the
 converter and register inputs, every clock-to-output arc of the DDC and
 register outputs, and the clock tree arcs to agree within 2 ps or 2%,
 whichever is larger. Any missing section, figure or unparsed line fails it.
-On run m7-grid-eco it passed with 1,388 LEF figures and 932 timing figures at
-each corner, and the largest difference was 1.38 ps (``reg_rdata[11]`` at SS,
+On run input-gate it passed with 1,389 LEF figures and 932 timing figures at
+each corner, and the largest difference was 1.03 ps (``ddc_data[83]`` at SS,
 where the view reads the driver's table without the block's own wire load).
 It failed, as intended, on copies with one arc moved by 10 ps, one pin moved
 by four tracks, a Liberty view cut short, a missing obstruction and a missing
@@ -73,7 +75,7 @@ header line.
 3. Outline and pins
 -------------------
 
-The outline of run m7-grid-eco is listed below.
+The outline of run input-gate is listed below.
 
 ======================  ===========================================
 Item                    Value
@@ -88,7 +90,7 @@ Placement grid          rows of 0.270 um, sites of 0.054 um
 Every signal pin is a rectangle on the die edge, on a track of its layer (pitch
 0.048 um, offset 0.012 um). The pins on the west and east edges are 0.084 x
 0.024 um on M4, and those on the north and south edges are 0.024 x 0.084 um on
-M5. The pins of run m7-grid-eco are listed below by edge.
+M5. The pins of run input-gate are listed below by edge.
 
 ======  =====  =====  ======================  =========================================
 Edge    Layer  Pins   Span along the edge     Ports
@@ -116,7 +118,7 @@ chain's ``scan_in`` stands beside its ``scan_out`` on the south edge, with
 The block has one supply pair, VDD and VSS, at the nominal voltage of each
 corner. Its grid runs from M1 rails through straps on M5, M6 and M7 to the
 straps on M8 and M9, which are the block's supply pins. The pins of run
-m7-grid-eco are listed below.
+input-gate are listed below.
 
 =====  =========  ======  =====  =====  ==================  ==============================
 Layer  Direction  Net     Count  Width  First strap         Extent
@@ -158,14 +160,14 @@ The block's static drop was measured by sign-off from ideal supplies at the
 specification allows 3% on each rail for the whole path from the parent's
 supply to the cells, and the drops of the two levels add. The block is given
 1.0%, which covers its measured drop, and the parent keeps 2.0% from its
-supply to the block's M8 and M9 pins. The figures of run m7-grid-eco are
+supply to the block's M8 and M9 pins. The figures of run input-gate are
 listed below.
 
 =====  ====================  ===================  ====================
 Rail   Block drop            Block share          Parent share
 =====  ====================  ===================  ====================
-VDD    0.99% (6.93 mV)       1.0%                 2.0%
-VSS    0.81% (5.69 mV)       1.0%                 2.0%
+VDD    0.97% (6.77 mV)       1.0%                 2.0%
+VSS    0.73% (5.08 mV)       1.0%                 2.0%
 =====  ====================  ===================  ====================
 
 7. Clocks
@@ -177,7 +179,7 @@ register. The parent treats them as asynchronous and adds no timing path
 between them.
 
 The clock insertion delays inside the block are listed below. They were
-measured on the routed block of run m7-grid-eco, flat, one corner at a time,
+measured on the routed block of run input-gate, flat, one corner at a time,
 without derates and with an ideal edge at the clock pin, which are the
 conditions of the views. The register mean is the mean arrival at every
 register's clock pin, the reference from which the port budgets count. The
@@ -186,10 +188,10 @@ earliest ``clk`` sinks are the SRAM clock pins.
 =========  ======  ===============  =============  =============
 Clock      Corner  Earliest sink    Latest sink    Register mean
 =========  ======  ===============  =============  =============
-clk        SS      259.6 ps         471.5 ps       379.1 ps
-clk        FF      159.9 ps         288.6 ps       230.3 ps
-cfg_clk    SS      111.5 ps         120.5 ps       115.5 ps
-cfg_clk    FF      66.7 ps          71.6 ps        68.9 ps
+clk        SS      265.7 ps         473.3 ps       385.7 ps
+clk        FF      161.0 ps         278.2 ps       232.3 ps
+cfg_clk    SS      111.6 ps         121.1 ps       115.8 ps
+cfg_clk    FF      66.4 ps          72.2 ps        68.8 ps
 =========  ======  ===============  =============  =============
 
 The parent balances each instance's ``clk`` pin so that the block's register
@@ -237,27 +239,31 @@ on its own clock.
 9. Power
 --------
 
-The power of run m7-grid-eco is listed below. The standard-cell figures come
-from the testbench's idle, partial and workload runs on the final netlist
-with its parasitics. The SRAM figure comes from sign-off's power check on the
-workload at TT, from the SRAM's typical-only Liberty, so it is an estimate,
-and the bench figures leave the SRAMs out. The power ratios of the
-specification are taken on the standard cells alone.
+The power of run input-gate is listed below. Both columns come from the
+testbench's idle, partial and workload runs on the final netlist with its
+extracted parasitics (``scripts/power_ratios.sh``, and its report script for
+the SRAMs), at SS and TT. The SRAM column is the four SRAMs together, from the
+SRAM's typical-only Liberty at every corner, so it is an estimate. The power
+ratios of the specification are taken on the standard cells alone.
 
-=======  ======  =======================  ================  =============
-Load     Corner  Standard cells (mW)      SRAMs (mW)        Run
-=======  ======  =======================  ================  =============
-idle     TT      2.78                     not measured      m7-grid-eco
-idle     SS      2.91                     not measured      m7-grid-eco
-partial  TT      12.50                    not measured      m7-grid-eco
-partial  SS      10.67                    not measured      m7-grid-eco
-full     TT      17.44                    24.65 (estimate)  m7-grid-eco
-full     SS      14.54                    not measured      m7-grid-eco
-=======  ======  =======================  ================  =============
+=======  ======  =======================  ===================  ===========
+Load     Corner  Standard cells (mW)      SRAMs (mW)           Run
+=======  ======  =======================  ===================  ===========
+idle     SS      1.80                     12.62 (estimate)     input-gate
+idle     TT      1.57                     12.62 (estimate)     input-gate
+partial  SS      10.09                    12.62 (estimate)     input-gate
+partial  TT      11.99                    12.62 (estimate)     input-gate
+full     SS      13.93                    12.63 (estimate)     input-gate
+full     TT      16.86                    12.63 (estimate)     input-gate
+=======  ======  =======================  ===================  ===========
 
-Idle power is 16.0% of full load at TT and 20.0% at SS, above the
-specification's 15%, and partial load is 71.7% and 73.4%. The IR analysis
-counts each SRAM as 3 mW, 12 mW for the four, in place of the estimate above.
+Idle power is 12.9% of full load at SS and 9.3% at TT, and partial load is
+72.5% and 71.1%, within the specification's 15% and 85%. The SRAM view gives
+almost the same power in every load; why was not analysed. Sign-off's own power check on the workload at TT gives 41.43 mW
+for the block, of which 24.66 mW in the SRAMs and 0.56 mW leakage, from the
+same typical-only view; the two SRAM estimates differ by a factor of about
+two, and the cause has not been analysed. The IR analysis counts each SRAM as
+3 mW, 12 mW for the four, close to the bench estimate above.
 
 10. Four instances in the transceiver
 -------------------------------------
@@ -307,7 +313,7 @@ The design is full scan with eight chains, stitched by location, so their
 lengths and order change with each layout. No chain mixes clocks, so no
 lockup latch is needed. In scan shift mode ``scan_en`` is high, which opens
 every clock gate and holds the SRAMs' chip enable low, and both clocks run at
-100 MHz. The chains of run m7-grid-eco are listed below, with the output
+100 MHz. The chains of run input-gate are listed below, with the output
 polarity that the scan shift simulation on its final netlist found.
 
 =====  =======  ======  ===============
@@ -315,16 +321,17 @@ Chain  Clock    Flops   ``scan_out``
 =====  =======  ======  ===============
 0      clk      839     inverted
 1      clk      839     inverted
-2      clk      839     inverted
-3      clk      841     inverted
+2      clk      840     true
+3      clk      840     true
 4      clk      839     inverted
 5      clk      839     inverted
 6      clk      834     true
 7      cfg_clk  82      true
 =====  =======  ======  ===============
 
-The 5,952 flops are listed in chain order in the build folder beside the
-final database, and the views do not include that list.
+The 5,952 flops are listed in chain order in the view ``timc_scan.txt``.
+A chain's polarity follows from its length, since every stage inverts and no
+inverter stands on any chain.
 
 13. What the views leave out
 ----------------------------
@@ -340,7 +347,7 @@ estimates.
   from the netlist and SPEF or keeps that margin on the block's ports.
 - An early clock-to-output. Each output has one clock-to-output arc, the
   latest one, which serves hold as well. The earliest flat arrival is up to
-  10.9 ps earlier at FF and 23.5 ps at SS (``ddc_data``, run m7-grid-eco), so
+  10.7 ps earlier at FF and 23.1 ps at SS (``ddc_data``, run input-gate), so
   hold at the DDC's capture registers is that much optimistic with the views.
 - Input slew. The setup and hold arcs are scalars taken with an ideal edge at
   each input, so the parent drives every input at least as strongly as a BUFx4,
@@ -353,4 +360,4 @@ estimates.
 - SRAM layout and antenna data. The GDS holds each SRAM as an empty cell, and
   the LEF carries no antenna areas, so the parent's DRC, LVS and antenna checks
   cannot see inside the block.
-- Supply ports and physical cells in the netlist, and the scan chain order.
+- Supply ports and physical cells in the netlist.

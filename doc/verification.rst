@@ -50,20 +50,21 @@ rare            an update from ``u_snap1`` after the tap generation has
 2. Sign-off's checks of the testbench
 -------------------------------------
 
-The mutant check of signoff (commit ee0905b) caught 28 of 30 mutants drawn
-over all modules and 17 of 20 in control logic. The survivors were reasoned to
+The mutant check of signoff caught 28 of 30 mutants drawn over all modules
+and 17 of 20 in control logic (run input-gate; the same counts as at commit
+ee0905b). The survivors were reasoned to
 change no output: two Booth digits that become a negative zero, a sweep
 counter restart that only acts where the counter has wrapped, a pass-end term
 used only where it holds, and an orphan flag held one cycle longer, which can
 only repeat an access that has no side effect. None of these was proved.
-signoff's coverage check gave 98.98% of lines and 98.62% of branches (commit
-b5aefad), and CI has run it since the RTL freeze.
+signoff's coverage check gave 98.98% of lines and 99.08% of branches (run
+input-gate), and CI has run it since the RTL freeze.
 
-On the routed four-tap netlist of run taps4b-route, signoff's gatesim check
-passed (every bench run on the synthesized and the final netlist, from random
-starts and from all ones, 487 s), equiv proved the final netlist equal to the
-synthesized one (92 s), and rtl matched it to the RTL with 18,707 of 18,715
-compare points proved. The other 8, the top carry bits of the rows' product
+On the final netlist of run input-gate, signoff's gatesim check passed
+(every bench run on the synthesized and the final netlist, from random starts
+and from all ones, 24 items), equiv proved the final netlist equal to the
+synthesized one, and rtl matched it to the RTL with 18,707 of 18,715 compare
+points proved. The other 8, the top carry bits of the rows' product
 sums, rest on signoff's 20,000 random cycles. All three compare with
 ``scan_en`` held at 0.
 
@@ -86,9 +87,9 @@ hold every scan flop, each on one clock. It predicts each chain's output
 polarity from its length and the inverters on its path, then shifts a random
 sequence through all chains at once with ``scan_en`` high while the
 functional inputs toggle, and requires each ``scan_out`` to repeat its
-``scan_in`` after exactly the chain's length. On the routed four-tap netlist
-all eight chains (5,952 flops) passed in 64 s with Verilator and in 206 s with
-Icarus. It failed on a copy with two scan inputs of chain 3 swapped (the
+``scan_in`` after exactly the chain's length. On the final netlist of run
+input-gate all eight chains (5,952 flops) passed in 99 s with Verilator; an
+earlier routed four-tap netlist also passed with Icarus, in 206 s. It failed on a copy with two scan inputs of chain 3 swapped (the
 output came after 441 shifts against 841 flops) and on one with a cut chain
 (``tests/scan/break_chain.sh``).
 
@@ -109,7 +110,7 @@ rare reaches it with 254 commits, and the snapshot that the engine then uses
 is 256 generations old. The tag rule of the specification's section 3.6
 allows this, although the same section says that a snapshot taken under older
 taps is never used. ADAPT_CYCLES then reads 65,535, the top of the block
-timer, which the specification does not state.
+timer. The specification states both as a known limitation of the tag rule.
 
 The bridge's wait after a configuration reset holds only if the ``clk`` side's
 acknowledge is still high when the reset releases. The reset clears the
@@ -117,5 +118,5 @@ request level at its first synchronized edge, and while ``clk`` runs the
 acknowledge falls at most three ``clk`` edges later, whatever ``rst_n`` does.
 At the minimum reset length the bridge therefore sees it low three
 ``cfg_clk`` edges before the release, unless ``clk`` is stopped or has a
-period above 4 ns. Run rare stops ``clk``, which the specification neither
-allows nor rules out.
+period above 4 ns. Run rare stops ``clk``, which the specification allows
+while ``cfg_clk`` runs.
