@@ -255,7 +255,8 @@ but ID and TAPS.
 --------------------
 
 ``make views`` writes the hand-off views of the routed block (GDS, LEF,
-Liberty and SPEF at SS and FF, netlist, functional and scan-shift SDC) into
+Liberty and SPEF at SS and FF, netlist, functional and scan-shift SDC, scan
+chain order) into
 the build folder's ``views/`` folder, and ``make check-views`` compares them
 with the routed block. Their content, what they leave out and how a parent
 uses them are given in the timc integration notes, section 2.
