@@ -13,8 +13,9 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 
 The picture is the floorplan of the routed block of run input-gate (commit
 68995ee): the four SRAMs, the correction array, the adaptation engine and the
-register logic, each in its own colour, with the standard cells assigned to a
-unit by their connectivity. `runs/timc_routed.png` shows every routed wire
+register logic, each in its own colour. A standard cell takes its unit from
+its instance name or the module wire it drives, and a gate that synthesis
+left unnamed from its neighbours in the netlist. `runs/timc_routed.png` shows every routed wire
 and `runs/timc_placed.png` the placed block, both of the same run.
 
 **The block is signed off.** Run input-gate, `make signoff` from a clean
@@ -60,7 +61,7 @@ figures are in `runs/signoff.csv`, and every run is listed in
 | Power at TT, with SRAMs | (none) | 41.43 mW (SRAMs 24.66 mW, estimate; leakage 0.562 mW) | input-gate, 68995ee |
 | DRC | no class beyond a stock block's | 0 violations | input-gate, 68995ee |
 | Signal routing layers | M1 to M7, M8 and M9 for power | held by signoff's routing check and `make check-floorplan` | input-gate, 68995ee |
-| Bench quality | (signoff) | coverage 98.98% of lines, 99.08% of branches; mutants 93.3% caught, 90% in control logic | input-gate, 68995ee |
+| Bench quality | (signoff) | coverage 98.98% of lines, 99.08% of branches; mutants 93.3% caught (28 of 30), 85% in control logic (17 of 20) | input-gate, 68995ee |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record (each with its reason in the report) | input-gate, 68995ee |
 
 The power ratios come from the testbench's idle, partial and workload runs
