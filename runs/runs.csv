@@ -16,3 +16,4 @@ m7-grid,2026-12-24,global_route,-0.93,-2.57,9.96,0,,13471,M7 straps join M6 to M
 m7-grid-signoff,2026-12-24,signoff,14.9,0,-6.51,0,0,23279,first full sign-off: hold -6.5 ps at FF on 7 SRAM pins; port skew 49.0 ps on stage1_valid; drc 0; IR 1.00%; power 42.62 mW at TT
 m7-grid-eco,2026-12-24,signoff,6.1,0,4.86,0,0,23279,Vt swap ECO without rerouting: leakage 0.837 to 0.424 mW at SS; RVT 67.6% SLVT 4.25%; port skew 49.1 ps on stage1_valid; IR 0.99%; idle 16.0%/20.0% of full load
 input-gate,2026-12-24,signoff,6.5,0,3.24,0,0,23279,run of record at 68995ee from a clean checkout: SIGNOFF PASS (28); port skew 22.7 ps SS; idle 12.9%/9.3% and partial 72.5%/71.1% of full at SS/TT; IR 0.97%; 49463 synthesized and 54912 placed cells; make signoff 14177 s
+release-1.0,2026-12-24,signoff,6.5,0,3.24,0,0,23279,release run at 0412d58: make signoff SIGNOFF_FLAGS=--release on the build of run input-gate; SIGNOFF PASS (29) with the record check; every figure equal to run input-gate

@@ -21,8 +21,7 @@ and `runs/timc_placed.png` the placed block, both of the same run.
 **The block is signed off.** Run input-gate, `make signoff` from a clean
 checkout of commit 68995ee, gave SIGNOFF PASS (28 checks passed, 6 not
 applicable with their reasons), and every own check passed. `signoff/pending`
-is empty.
-The release run of 1.0 is described under "Release" below.
+is empty. Release 1.0 is commit 0412d58, described under "Release" below.
 
 ## Release
 
@@ -30,8 +29,14 @@ Release 1.0 is commit 0412d58: the design and flow of the run of record
 (commit 68995ee) with its sign-off figures in `runs/signoff.csv` and an empty
 `signoff/pending`. Its release run, `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout of 0412d58 on a copy of the run of record's build
-folder, is in progress at the time of this commit, and its result is recorded
-in `runs/` once it ends.
+folder, rebuilt no stage (no input had changed in content), gave
+
+    SIGNOFF PASS timc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check included and the release bars met, and every own check
+passed. Every sign-off figure equals run input-gate's and the table below
+(`runs/2026-12-24-release-1.0.rst`). Nothing is pending. The release run did
+not rebuild the block from an empty folder; run input-gate did, at 68995ee.
 
 ## Targets and results
 
@@ -125,9 +130,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run signoff/timc.toml --only lock,design,bench,mutants,coverage`, the
 flow through global placement with its constraint and supply checks, the
 early sign-off run on the placed database, the floorplan check and the
-four-state check. From a clean checkout with an empty HOME it took 17 minutes
-at commit 2ae6356 and 22 minutes at commit 68995ee, the second on seven cores
-beside another build. `make signoff` rebuilds everything to GDS, builds the
+four-state check. From a clean checkout with an empty HOME, `.ci/run` took
+17 minutes at commit 2ae6356 and 26 minutes at commit 40e26b7, the second
+while the release run used the other seven cores. `make signoff` rebuilds everything to GDS, builds the
 views, runs the whole sign-off on that build folder and then the project's
 own checks on the final layout (`SIGNOFF_FLAGS=--record` writes
 `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars).
