@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run record: input-gate, the run of record at commit 68995ee
-==========================================================
+===========================================================
 
 1. Summary
 ----------

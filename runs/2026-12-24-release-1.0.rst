@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Run record: release 1.0, commit 0412d58
-=====================================
+=======================================
 
 1. Summary
 ----------
