@@ -132,7 +132,7 @@ Partial / full, SS (%)                     73.4             72.5
 Partial / full, TT (%)                     71.7             71.1
 Standard cells, full load, SS (mW)         14.54            13.93
 Power at TT with SRAMs, sign-off (mW)      42.01            41.43
-Static IR drop, VDD / VSS (%)              0.99 / 0.81     0.97 / 0.73
+Static IR drop, VDD / VSS (%)              0.99 / 0.81      0.97 / 0.73
 Wire length (um)                           308,627          302,010
 DRC violations                             0                0
 =========================================  ===============  ===============
