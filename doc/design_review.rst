@@ -9,9 +9,11 @@ The plan of timc was reviewed against the customer's requirements by working
 concrete cases through it: ordinary operation, limits and errors and mode
 changes, and budgets. A second reading of the plan added S1 to S3, work on the
 specification and RTL added L1 to L7, and the closure of the routed block
-added C1 to C8. Every finding that held is listed below with the test or run
-that covers it, and a finding that is still open says so. Bench runs are named by their
-plusargs (``test=...``), and flow runs by their stage.
+added C1 to C8. The rule change of release 1.1, a functional ECO on the
+released layout that frees stale snapshot banks, added E1 to E3. Every finding
+that held is listed below with the test or run that covers it, and a finding
+that is still open says so. Bench runs are named by their plusargs
+(``test=...``), and flow runs by their stage.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -269,16 +271,19 @@ plusargs (``test=...``), and flow runs by their stage.
      - signoff size check; README results table
    * - C4
      - No run showed an engine update read from ``u_snap1``, because with
-       valid in every cycle the engine always took ``u_snap0``. The engine
-       takes ``u_snap1`` only when the 8-bit generation has come round to its
-       tag, 256 swaps after the fill, so it then uses a snapshot taken under
-       taps 256 generations old, and ``ADAPT_CYCLES`` stops at 65,535.
+       valid in every cycle the engine always took ``u_snap0``. In release
+       1.0 the engine took ``u_snap1`` only when the 8-bit generation had come
+       round to its tag, 256 swaps after the fill, so it then used a snapshot
+       taken under taps 256 generations old, and ``ADAPT_CYCLES`` stops at
+       65,535.
      - medium
-     - The specification states the wrap as a known limitation of the tag
-       rule and the ceiling of ``ADAPT_CYCLES``. The RTL is unchanged, so the
-       limitation stays.
-     - test=rare: 254 commits, then the update from ``u_snap1`` against the
-       model
+     - The specification states the ceiling of ``ADAPT_CYCLES``. Release 1.0
+       kept the wrap as a known limitation of the tag rule. Release 1.1 frees
+       a stale bank at the second swap after its capture began, so the engine
+       never takes ``u_snap1`` in adaptation (E1 to E3).
+     - test=rare: 254 commits and the start step, after which ``u_snap1`` is
+       freed at the first commit's swap and the next update comes from a
+       fresh snapshot, against the model
    * - C5
      - No run showed the bridge waiting for the ``clk`` side's acknowledge to
        fall after a configuration reset. With ``clk`` running the acknowledge
@@ -312,9 +317,11 @@ plusargs (``test=...``), and flow runs by their stage.
        m7-grid-eco), so hold at the DDC is optimistic by that much with the
        views.
      - medium
-     - Open. The model writer gives one arc, so the integration notes give the
-       margin, or the parent times the block flat.
-     - ``make check-views`` reports the figure for every output group
+     - Open in release 1.0. Release 1.1 adds an early view at each corner,
+       whose clock-to-output arcs hold the earliest flat arrival and which the
+       parent reads with ``read_liberty -min`` for hold.
+     - ``make check-views``: the early arcs against the flat timing, and a
+       parent session that reads both views
    * - C8
      - The scan chains are stitched by location, and the views hold neither
        their order nor their lengths, which test generation at the top needs.
@@ -324,3 +331,37 @@ plusargs (``test=...``), and flow runs by their stage.
        run input-gate.
      - scan shift simulation (``make scan-shift``); ``make views`` on run
        input-gate
+   * - E1
+     - A free term built from the generation or the tags would put new pins on
+       those nets, which run from the capture unit to the engine and to the
+       register file in the north. About 24 long nets across the array would
+       be rerouted, in a block that closed at +6.5 ps setup at SS, +3.2 ps
+       hold at FF and 22.7 ps port-register skew.
+     - high
+     - The term is the swap pulse ANDed with the bank's full bit and its
+       available signal, which the capture unit already has. The only net
+       outside the capture unit that gains a pin is the swap pulse.
+     - The ECO's sign-off run of record: the frozen-layout check and its
+       nets_rerouted figure
+   * - E2
+     - Resynthesizing the changed cone sweeps gates that no longer drive
+       anything, which removes placed cells and fails the frozen-placement
+       check. A fresh flat synthesis, compared for equivalence, can also meet
+       points in the array that the release's check left undecided.
+     - medium
+     - The edit is mapped by hand and only adds cells. Equivalence runs
+       against the released synthesized netlist with the same edit, and the
+       comparison with RTL against the patched RTL.
+     - The ECO's sign-off run of record: the frozen check with placement kept
+       and no exception, equivalence and the RTL comparison
+   * - E3
+     - Freeing a stale bank as soon as it goes stale would turn ``u_snap1``
+       from full to free one edge after the update's swap, in the middle of a
+       read-back under ``FREEZE``.
+     - medium
+     - A stale bank is freed only at the swap after the one that made it
+       stale, so ``BANK_STATUS`` shows it full with its tag until software
+       has stopped adaptation.
+     - test=rare: read-back of ``u_snap1`` under ``FREEZE`` across the
+       update's swap, full with its tag and data until the next swap and freed
+       at it

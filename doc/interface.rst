@@ -155,7 +155,13 @@ Bit    Name             Kind    Set when
 
 BANK_STATUS holds, for bank b (0 or 1) at bit offset 8b: [0] full, [1]
 filling, [2] read by the engine; and in [23:16] the tag of bank 0 and in
-[31:24] the tag of bank 1.
+[31:24] the tag of bank 1. A tag is the generation at which the bank's last
+capture began, and it holds until the next capture begins. A bank whose full
+bit is set and whose tag differs from GENERATION is stale. It reads as full
+with its tag until the next swap, and its full bit clears at the ``clk`` edge
+at which GENERATION increments, while its tag and data stay. The full bit
+also clears when a capture into the bank begins and when the engine releases
+the bank after its update.
 
 ``irq`` is high while any STATUS bit in [11:8] is set whose IRQ_MASK bit is
 set. It follows the status by three ``cfg_clk`` edges.
@@ -214,6 +220,23 @@ the engine writes in the same period                free, and the read never ret
 CTRL write clearing ADAPT_EN during a capture       the capture is abandoned and its bank freed
 CTRL write clearing ADAPT_EN during the passes      the engine finishes the block, updates the masters, loads
                                                     the shadow bank and goes idle
+swap in the cycle in which a capture starts         cannot occur, because the swap pulse is high while the
+                                                    last vector of a block is in the window, and the output
+                                                    then holds a vector of the same block, never its first
+swap in the cycle of an engine release              cannot occur, because no swap is armed from the engine's
+                                                    take of a bank until the update's shadow load, which
+                                                    releases the bank in the same cycle
+swap during a capture                               the bank completes with the tag of the generation before
+                                                    the swap, so it is stale at once, and it is freed at the
+                                                    next swap unless a capture overwrites it first
+swap while a bank is stale                          the full bit clears at the edge at which GENERATION
+                                                    increments, and the tag and data stay
+FREEZE read-back of a bank as it goes stale         BANK_STATUS shows the bank full with its tag, and
+                                                    BUF_DATA returns its data unchanged, until the next swap
+FREEZE read-back of a stale bank as it is freed     BUF_DATA returns the same data before and after, because
+                                                    freeing changes no SRAM word and FREEZE starts no
+                                                    capture. BANK_STATUS shows the bank full or not full
+                                                    with the same tag, and the order is free
 STATUS write of 1 in the cycle a sticky bit is set  the bit stays set
 register request during ``rst_n``                   not performed during the reset; performed once after it,
                                                     with reg_ack only after the bridge sees the reset end

@@ -148,9 +148,8 @@ cycle, into a snapshot bank (``u_snap0`` or ``u_snap1``). Sample *n* of the
 snapshot is lane *n* mod 8 of word *n* / 8. A capture starts only on a valid
 vector that carries the block-start flag at the output, while ``ADAPT_EN`` is
 set and ``FREEZE`` is clear, and only into an available bank. A bank is
-available when the engine is not reading it and it is either empty or full
-with a tag other than the current generation. Of two available banks the
-lower-numbered one is taken.
+available when the engine is not reading it and it is either empty or stale.
+Of two available banks the lower-numbered one is taken.
 
 A completed capture leaves the bank full, tagged with the tap generation
 current when its first vector reached the output. Every vector of the block
@@ -160,6 +159,19 @@ bank and sets ``CAPTURE_ABORT``. The unit then waits for the next block-start
 flag. Clearing ``ADAPT_EN`` abandons a capture in progress and frees its bank
 without a flag. Setting ``FREEZE`` lets a capture in progress complete and
 starts no other, so both banks can be read back unchanged.
+
+A full bank is stale when its tag is no longer the current generation, which
+is from the first swap after its capture began. A capture still in progress at
+that swap completes as a stale bank. At the edge that ends a swap pulse, where
+the generation increments, the capture unit frees every bank that is full and
+available. Such a bank is exactly a full stale bank, because the engine takes
+only a bank of the current generation, no swap fires during its passes, and a
+bank that the engine reads is never available. A stale bank is therefore
+freed at the second swap after its capture began, unless a capture has
+overwritten it before. Freeing clears the full bit and leaves the tag and the
+SRAM contents, as a release by the engine does. Until then ``BANK_STATUS``
+shows a stale bank as full with its tag, so a snapshot kept under ``FREEZE``
+reads back with its status while software stops adaptation.
 
 3.3 Band filter
 ~~~~~~~~~~~~~~~
@@ -263,14 +275,18 @@ The engine takes no snapshot from the start of a shadow load until the swap
 that it arms has fired, and it takes only a full bank whose tag equals the
 current generation. A snapshot taken under older taps is never used, so no
 gradient is applied twice. While the engine waits, the capture unit may
-overwrite a full bank whose tag is old.
+overwrite a stale bank.
 
-The generation is 8 bits wide. A bank that stays full, unread and not
-overwritten, for 256 swaps carries the current generation again, and the
-engine then takes it, although its samples were taken under older taps. This
-needs 256 commits or start steps while the other bank cannot be filled, and
-it is left as a known limitation of the tag rule. The bench reaches it in run
-rare, through ``u_snap1``.
+The generation is 8 bits wide, but no full bank stays until it comes round to
+the bank's tag, because a stale bank is freed at the second swap after its
+capture began (section 3.2). The engine therefore never takes a snapshot
+corrected by taps other than the active ones, for any number of swaps.
+
+In adaptation the engine reads ``u_snap0`` only. ``u_snap1`` is filled during
+the passes on ``u_snap0`` and goes stale at the update's swap. It is freed at
+the next swap, unless the next passes have filled it again by then. No update
+uses it in normal operation. It is the second capture buffer, which keeps the
+latest snapshot readable under ``FREEZE``.
 
 3.7 Sequence and block time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,10 +304,11 @@ passes      passes 0 to TAPS on the bank, which is marked as being read
 update      master update and mean correction, then a shadow load
 ==========  ================================================================
 
-After the update's shadow load the bank is freed and the engine returns to
-wait swap. Clearing ``ADAPT_EN`` takes the engine from wait swap or wait bank
-to idle at once, and from the passes or update to idle after the update's
-shadow load. ``ENGINE_BUSY`` is set in every state but idle.
+After the update's shadow load the engine releases its bank, which clears the
+bank's full bit, and returns to wait swap. Clearing ``ADAPT_EN`` takes the
+engine from wait swap or wait bank to idle at once, and from the passes or
+update to idle after the update's shadow load. ``ENGINE_BUSY`` is set in every
+state but idle.
 
 The block time is counted from the first capture write of the block's snapshot
 to the cycle in which its update arms the swap, and the engine reports the last

@@ -102,15 +102,14 @@ an unknown value. Shift timing is left to signoff's shift mode. The buffer
 read-back is
 sampled (up to 24 of 256 words a buffer).
 
-The engine takes ``u_snap1`` only while ``u_snap0`` holds no block of the
-current generation and ``u_snap1`` does. Every update moves the generation on
-before the engine waits again, so this happens only when the 8-bit generation
-has come round to the tag of ``u_snap1``, 256 swaps after it was filled. Run
-rare reaches it with 254 commits, and the snapshot that the engine then uses
-is 256 generations old. The tag rule of the specification's section 3.6
-allows this, although the same section says that a snapshot taken under older
-taps is never used. ADAPT_CYCLES then reads 65,535, the top of the block
-timer. The specification states both as a known limitation of the tag rule.
+In release 1.0 the engine takes ``u_snap1`` only while ``u_snap0`` holds no
+block of the current generation and ``u_snap1`` does. Every update moves the
+generation on before the engine waits again, so this happens only when the
+8-bit generation has come round to the tag of ``u_snap1``, 256 swaps after it
+was filled. Run rare of the release 1.0 testbench reaches it with 254 commits,
+and the snapshot that the engine then uses is 256 generations old. Release 1.1
+frees a stale bank at the second swap after its capture began, so that case
+is gone (section 5).
 
 The bridge's wait after a configuration reset holds only if the ``clk`` side's
 acknowledge is still high when the reset releases. The reset clears the
@@ -120,3 +119,46 @@ At the minimum reset length the bridge therefore sees it low three
 ``cfg_clk`` edges before the release, unless ``clk`` is stopped or has a
 period above 4 ns. Run rare stops ``clk``, which the specification allows
 while ``cfg_clk`` runs.
+
+5. Testbench of release 1.1
+---------------------------
+
+Release 1.1 changes the bank rule of the capture unit as an ECO. Its RTL and
+testbench changes are the patches in ``eco/``, which ``make eco-src`` applies
+to a copy of ``rtl/`` and ``tb/``. The released testbench stays in ``tb/`` and
+still passes on the released RTL. The patched testbench keeps the twelve runs
+and changes run rare as listed below.
+
+==================  ==============================================================
+Part of run rare    Requirement
+==================  ==============================================================
+generation wrap     ``u_snap1`` is still full with its tag after the update's swap
+                    and is freed exactly at the first commit's swap, judged on
+                    every ``BANK_STATUS`` read across it. After 254 commits both
+                    banks are free with the tag of ``u_snap1`` unchanged. After
+                    the start step the engine takes ``u_snap0`` with a block that
+                    began after the start step, and the update matches the model
+FREEZE read-back    with ``FREEZE`` set during the passes on ``u_snap0``,
+                    ``u_snap1`` reads back full with its tag and unchanged words
+                    across the update's swap and after adaptation stops, and is
+                    freed exactly at the next commit's swap
+==================  ==============================================================
+
+The model gives the state of a kept bank from the generation at each read, so
+a read of the full bit is judged against the swap at which it was sampled.
+On the release 1.0 RTL with the patched testbench, run rare fails at the first
+commit's swap (``u_snap1`` still full). Copies of the testbench with the
+earlier parts removed showed the wrap check failing (``BANK_STATUS`` after the
+commits, and the engine reading ``u_snap1``) and the ``FREEZE`` check failing
+at the next commit's swap.
+
+On the patched copy, signoff's mutant check caught 28 of 30 mutants over all
+modules and 17 of 20 in control logic, with the same five survivors as in
+section 2. No mutant of the draw fell on the new free term, so the release
+1.0 RTL above stands in for that term stuck at 0. Coverage was 98.98% of lines
+and 98.62% of branches. The branch of ``timc_buffers`` in which the engine
+reads ``u_snap1`` is no longer reached, because the engine never takes
+``u_snap1`` under the new rule. It is left in the count. The patched
+testbench checks the freeing of ``u_snap1`` only. A stale ``u_snap0`` freed at
+a swap, and a capture that completes stale after a swap, are not checked
+directly.
