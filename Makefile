@@ -187,6 +187,7 @@ VIEW_CORNERS := ss ff
 VIEW_FILES   := $(VIEWS)/timc.gds $(VIEWS)/timc.lef $(VIEWS)/timc.v \
                 $(VIEWS)/timc_func.sdc $(VIEWS)/timc_shift.sdc \
                 $(VIEW_CORNERS:%=$(VIEWS)/timc_%.lib) \
+                $(VIEW_CORNERS:%=$(VIEWS)/timc_%_early.lib) \
                 $(VIEW_CORNERS:%=$(VIEWS)/timc_%.spef) $(VIEWS)/timc_scan.txt
 VIEW_COMMON  := flow/views_common.tcl
 TCLSH        := $(PINNED) tclsh
@@ -210,8 +211,9 @@ $(VIEWS)/timc.lef: $(BUILD)/6_final.odb $(call stamp,flow/views_lef.tcl $(VIEW_C
 $(VIEWS)/timc_func.sdc $(VIEWS)/timc_shift.sdc: $(VIEWS)/timc_%.sdc: $(STAMPS)/constraints/timc_%.sdc.sha $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(call stamp,flow/views_sdc.tcl $(VIEW_COMMON)) | $(VIEWS)
 	TIMC_MODE=$* $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/views_sdc_$*.log
 
-# Each corner in a session of its own
-$(VIEW_CORNERS:%=$(VIEWS)/timc_%.lib): $(VIEWS)/timc_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(VIEWS)/timc_func.sdc $(call stamp,flow/views_liberty.tcl $(VIEW_COMMON)) | $(VIEWS)
+# Each corner in a session of its own, which writes the late and the early
+# view together. A pattern rule with two targets makes both in one run.
+$(VIEWS)/timc_%.lib $(VIEWS)/timc_%_early.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(VIEWS)/timc_func.sdc $(call stamp,flow/views_liberty.tcl $(VIEW_COMMON)) | $(VIEWS)
 	TIMC_CORNER=$* $(OPENROAD) flow/views_liberty.tcl 2>&1 | tee $(LOGS)/views_$*.log
 
 # One extraction serves both corners, since the platform has one RC set.
@@ -241,12 +243,15 @@ check-views: views
 # on the final netlist and database. Every part runs, and the target fails if
 # any of them failed. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_OUT   ?= build/signoff/$(notdir $(BUILD))
+ECO_SIGNOFF_OUT ?= build/signoff/$(notdir $(ECO_BUILD))
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/6_final.gds $(BUILD)/1_synth.v views
+signoff: $(BUILD)/6_final.gds $(BUILD)/1_synth.v views eco-views
 	status=0; \
 	signoff run signoff/timc.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	signoff run signoff/timc_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
 	exit $$status
 
 # The targets that signoff does not measure, on the final layout
@@ -312,6 +317,91 @@ clean-flow:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/klayout.lyt $(BUILD)/scan_chains.txt $(BUILD)/views $(BUILD)/views_func_*.sdc
 
 # ==============================================================================
+# Release 1.1: functional ECO on the released layout
+# ==============================================================================
+
+# The patches in eco/ apply to a copy of the sources, so that rtl/ and tb/
+# stay those of release 1.0 and the targets above rebuild its layout.
+ECO_BUILD    ?= build/timc_eco
+ECO_SRC      := $(ECO_BUILD)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES  := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh sim/*.sv))
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(call stamp,$(ECO_PATCHES) $(ECO_SOURCES) design.json scripts/eco_design.py)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb sim $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --batch < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.new
+	mv $@.new $@
+
+# The released synthesized netlist with the same edit, for equivalence
+ECO_ENV      := TIMC_ECO_BUILD=$(CURDIR)/$(ECO_BUILD)
+ECO_EDIT     := flow/eco_edit.tcl
+
+.PHONY: eco-synth eco-layout eco-views eco-own-checks
+
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+$(ECO_BUILD)/1_synth.v: $(BUILD)/1_synth.v $(call stamp,flow/eco_synth.tcl $(ECO_EDIT))
+	mkdir -p $(ECO_BUILD)/logs
+	$(ECO_ENV) $(OPENROAD) flow/eco_synth.tcl 2>&1 | tee $(ECO_BUILD)/logs/1_synth.log
+
+# The edit on the released routed block, the routing of the changed nets in
+# a session of its own, then the release's own final stage
+$(ECO_BUILD)/5_3_eco_placed.def: $(BUILD)/6_final.odb $(call stamp,flow/eco_free.tcl $(ECO_EDIT) flow/setup.tcl flow/rvt.tcl $(TIMING))
+	mkdir -p $(ECO_BUILD)/logs
+	$(ECO_ENV) $(OPENROAD) flow/eco_free.tcl 2>&1 | tee $(ECO_BUILD)/logs/5_3_eco.log
+
+$(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/5_3_eco_placed.def $(call stamp,flow/eco_route.tcl)
+	$(ECO_ENV) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_route.log
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_3_eco.odb $(call stamp,flow/final.tcl flow/rvt.tcl $(TIMING))
+	TIMC_BUILD=$(CURDIR)/$(ECO_BUILD) $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
+
+$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb
+
+# Scan chains and floorplan are those of the release
+$(ECO_BUILD)/scan_chains.txt: $(BUILD)/scan_chains.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_BUILD)/2_1_floorplan.odb $(ECO_BUILD)/3_2_scan_stitch.odb: $(ECO_BUILD)/%: $(BUILD)/%
+	mkdir -p $(@D)
+	ln -sf $(CURDIR)/$< $@
+
+# Every wire against the release's, which fails where a clock net changed
+$(ECO_BUILD)/wiring.txt: $(ECO_BUILD)/6_final.def $(BUILD)/6_final.def $(call stamp,scripts/compare_wiring.py)
+	python3 scripts/compare_wiring.py $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def > $@.new || { tail -n 5 $@.new; exit 1; }
+	mv $@.new $@
+	tail -n 2 $@
+
+# GDS, views and own checks come from the release's rules on the ECO's
+# build folder. Its stage databases are taken as they are.
+ECO_MAKE     := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) \
+                DESIGN_JSON=$(ECO_SRC)/design.json \
+                -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/2_1_floorplan.odb \
+                -o $(ECO_BUILD)/3_2_scan_stitch.odb
+
+eco-layout: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/wiring.txt \
+            $(ECO_BUILD)/2_1_floorplan.odb $(ECO_BUILD)/3_2_scan_stitch.odb eco-src
+	$(ECO_MAKE) $(ECO_BUILD)/6_final.gds
+
+eco-views: eco-layout
+	$(ECO_MAKE) views
+
+eco-own-checks: eco-layout
+	$(ECO_MAKE) -k own-checks EARLY_DB=$(ECO_BUILD)/6_final.odb \
+	  SCAN_OUT=build/scan_eco XCHECK_OUT=build/xcheck_eco POWER_OUT=build/targets_eco/power \
+	  VT_OUT=build/targets_eco/vt GATING_OUT=build/targets_eco/gating
+
+# ==============================================================================
 # Own checks of the targets that signoff does not measure
 # ==============================================================================
 
@@ -319,7 +409,7 @@ TARGET_NETLIST ?= $(BUILD)/1_synth.v
 TARGET_SPEF    ?=
 TARGET_DB      ?= $(TARGET_NETLIST)
 
-.PHONY: xcheck vt-mix clock-gating power-ratios targets bench ci
+.PHONY: xcheck vt-mix clock-gating power-ratios targets bench eco-bench ci
 
 xcheck:
 	scripts/xcheck.sh
@@ -356,4 +446,8 @@ scan-shift: $(SCAN_NETLIST)
 bench:
 	signoff run signoff/timc.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci
 
-ci: bench ci-flow early xcheck
+# The ECO's patched sources, whose mutants and coverage run in make signoff
+eco-bench: eco-src
+	signoff run signoff/timc_eco.toml -D eco=$(ECO_BUILD) --only lock,design,bench -j 4 --out build/signoff/ci_eco
+
+ci: bench eco-bench ci-flow early xcheck

@@ -31,30 +31,62 @@ folder. Every view names the build folder and the commit that made it in its
 header, marked ``-dirty`` if the checkout held changes. The GDS has no comment
 record, so it carries that line in its library name.
 
-====================  ==============================================================
-File                  Content
-====================  ==============================================================
-``timc.gds``          layout, with each SRAM as an empty cell of its LEF's name
-``timc.lef``          abstract with outline, signal pins, supply pins and obstructions
-``timc_ss.lib``       timing view at SS (0.63 V, 100 C), library ``timc_ss``
-``timc_ff.lib``       timing view at FF (0.77 V, 0 C), library ``timc_ff``
-``timc_ss.spef``      parasitics for the SS view
-``timc_ff.spef``      parasitics for the FF view, the same extraction as for SS
-``timc.v``            final netlist, without fillers, taps and supply ports
-``timc_func.sdc``     functional mode constraints of the block
-``timc_shift.sdc``    scan shift mode constraints of the block
-``timc_scan.txt``     scan chain order: chain, position from ``scan_in``, flop instance
-====================  ==============================================================
+=====================  =================================================================
+File                   Content
+=====================  =================================================================
+``timc.gds``           layout, with each SRAM as an empty cell of its LEF's name
+``timc.lef``           abstract with outline, signal pins, supply pins and obstructions
+``timc_ss.lib``        late timing view at SS (0.63 V, 100 C), library ``timc_ss``
+``timc_ss_early.lib``  early timing view at SS, library ``timc_ss_early``
+``timc_ff.lib``        late timing view at FF (0.77 V, 0 C), library ``timc_ff``
+``timc_ff_early.lib``  early timing view at FF, library ``timc_ff_early``
+``timc_ss.spef``       parasitics for the SS view
+``timc_ff.spef``       parasitics for the FF view, the same extraction as for SS
+``timc.v``             final netlist, without fillers, taps and supply ports
+``timc_func.sdc``      functional mode constraints of the block
+``timc_shift.sdc``     scan shift mode constraints of the block
+``timc_scan.txt``      scan chain order: chain, position from ``scan_in``, flop instance
+=====================  =================================================================
 
 The platform has a single RC set, which the flow and sign-off extract alike,
 so both Liberty views are timed with one extraction and the two SPEF files
-hold the same parasitics. Each Liberty view is written in a session that
-loads only its own corner, because with both corners loaded the fast view
-takes the slow clock-to-output. The views' constraints leave out the port
+hold the same parasitics. Both Liberty views of a corner are written in a
+session that loads only that corner, because with both corners loaded the fast
+view takes the slow clock-to-output. The views' constraints leave out the port
 drivers and loads, so the arcs hold no driver delay. The block's own SDC finds
 the register nearest the mean clock arrival with a procedure of the sign-off
 tool. The SDC views name that register's clock pin instead, as chosen on this
 layout at SS and FF together, so they are read without that procedure.
+
+Each corner has a late and an early Liberty view of the cell ``timc``, with
+the same pins and arcs in the same order. The late view holds the latest
+clock-to-output of each output, as written by OpenSTA's ``write_timing_model``.
+The early view is the late one with each clock-to-output table lowered at
+every load by the flat spread between the latest and the earliest arrival at
+that load, and each output transition by the spread of the slews at the port.
+Both views hold the same setup and hold arcs, because ``write_timing_model``
+already takes each hold arc from the earliest data paths. The clock-to-output
+of the early view is up to 23.7 ps earlier than the late one at SS
+(``ddc_data``) and up to 11.2 ps at FF.
+
+The parent uses the views of one corner as listed below.
+
+=====  =====================  =====================  =====================
+Check  SS                     FF                     Read with
+=====  =====================  =====================  =====================
+Setup  ``timc_ss.lib``        ``timc_ff.lib``        ``read_liberty -max``
+Hold   ``timc_ss_early.lib``  ``timc_ff_early.lib``  ``read_liberty -min``
+=====  =====================  =====================  =====================
+
+For example, a session at SS reads::
+
+   read_liberty -max timc_ss.lib
+   read_liberty -min timc_ss_early.lib
+
+OpenSTA pairs the two libraries arc by arc, so both views of a corner must
+come from the same run. The parent's timing gives the views' figures when its
+clock is propagated. With an ideal clock, OpenSTA moves each arc by the views'
+clock tree arcs, which it reports as macro clock tree delay.
 
 ``make check-views`` compares the views with the final database and its
 parasitics. It requires the LEF's size, pins, sides and layers to equal the
@@ -64,13 +96,28 @@ straps of the grid. It times the routed block flat at each corner without
 derates and with ideal ports, and requires every setup and hold arc of the
 converter and register inputs, every clock-to-output arc of the DDC and
 register outputs, and the clock tree arcs to agree within 2 ps or 2%,
-whichever is larger. Any missing section, figure or unparsed line fails it.
+whichever is larger. The early view's clock-to-output arcs are compared in
+the same way with the earliest flat arrival, and every other arc of the early
+view must equal the late one. A second session at each corner instantiates
+the block in a parent netlist, reads both views as above with a propagated
+clock, and requires each clock-to-output, setup and hold of the parent's
+timing to be the matching view's figure within 0.05 ps. Any missing section,
+figure or unparsed line fails the check.
 On run input-gate it passed with 1,389 LEF figures and 932 timing figures at
 each corner, and the largest difference was 1.03 ps (``ddc_data[83]`` at SS,
 where the view reads the driver's table without the block's own wire load).
-It failed, as intended, on copies with one arc moved by 10 ps, one pin moved
-by four tracks, a Liberty view cut short, a missing obstruction and a missing
-header line.
+
+The early views and the parent sessions came after run input-gate. The views
+were written again from that run's routed database with them, and the check
+passed with 1,391 LEF figures, 1,752 timing figures at each corner and 1,248
+parent figures at each corner. The early arcs differ from the flat timing by
+as much as the late ones (1.03 ps at SS and 0.81 ps at FF, ``ddc_data[83]``),
+and the parent's figures match the views within 0.005 ps. The check failed, as
+intended, on copies with one arc moved by 10 ps, one pin moved by four tracks,
+a Liberty view cut short, a missing obstruction, a missing header line, one
+early clock-to-output moved by 10 ps and one early hold arc moved by 10 ps. A
+parent session whose early view names another cell failed on every early
+clock-to-output, because OpenSTA then times hold with the late view.
 
 3. Outline and pins
 -------------------
@@ -156,7 +203,9 @@ halo keep their well taps.
 -----------------
 
 The block's static drop was measured by sign-off from ideal supplies at the
-20 M9 pin shapes of each rail, with each SRAM counted as 3 mW. The
+20 M9 pin shapes of each rail. Each SRAM is counted at its view's power
+(3.16 to 3.17 mW) plus the specification's 3 mW, which sign-off adds to every
+instance of the SRAM, so 6.16 to 6.17 mW. The
 specification allows 3% on each rail for the whole path from the parent's
 supply to the cells, and the drops of the two levels add. The block is given
 1.0%, which covers its measured drop, and the parent keeps 2.0% from its
@@ -258,12 +307,25 @@ full     TT      16.86                    12.63 (estimate)     input-gate
 =======  ======  =======================  ===================  ===========
 
 Idle power is 12.9% of full load at SS and 9.3% at TT, and partial load is
-72.5% and 71.1%, within the specification's 15% and 85%. The SRAM view gives
-almost the same power in every load; why was not analysed. Sign-off's own power check on the workload at TT gives 41.43 mW
-for the block, of which 24.66 mW in the SRAMs and 0.56 mW leakage, from the
-same typical-only view; the two SRAM estimates differ by a factor of about
-two, and the cause has not been analysed. The IR analysis counts each SRAM as
-3 mW, 12 mW for the four, close to the bench estimate above.
+72.5% and 71.1%, within the specification's 15% and 85%.
+
+The SRAM figures barely move between loads because the SRAM view charges
+1.345 pJ on every rise and fall of ``clk`` whatever ``ce_in`` and ``we_in``
+do. At 1.125 GHz that is 3.03 mW of clock power for each SRAM, with 0.13 mW of
+leakage, while an access adds only 0.013 pJ for each toggle of ``ce_in`` or
+``we_in`` (7 uW for the four at full load). The view has no read or write
+energy. The four SRAMs therefore come to 12.62 mW in every load, and 95.9% of
+it is clock-pin energy. A real SRAM's clock energy would follow its chip
+enable, so the flat figure is a property of the placeholder view.
+
+Sign-off's own power check on the workload at TT gives 41.43 mW for the block,
+of which 24.66 mW in the SRAMs. The SRAMs' part is the same view's 12.66 mW
+(12.11 mW internal, 0.03 mW switching on the read data, 0.52 mW leakage) plus
+the 3 mW for each SRAM that the specification sets for IR analysis, which
+sign-off adds to every instance of the SRAM. The factor of about two between
+the two SRAM figures is that allowance, 12.0 mW for the four. These figures
+were taken from the SRAM view's power tables, the bench's power report and
+sign-off's instance power table of run input-gate.
 
 10. Four instances in the transceiver
 -------------------------------------
@@ -345,10 +407,6 @@ estimates.
   clock-to-output move by up to 36 ps at SS and 20 ps at FF (run m7-grid-eco,
   flat timing of the routed block), so the parent either times the block flat
   from the netlist and SPEF or keeps that margin on the block's ports.
-- An early clock-to-output. Each output has one clock-to-output arc, the
-  latest one, which serves hold as well. The earliest flat arrival is up to
-  10.7 ps earlier at FF and 23.1 ps at SS (``ddc_data``, run input-gate), so
-  hold at the DDC's capture registers is that much optimistic with the views.
 - Input slew. The setup and hold arcs are scalars taken with an ideal edge at
   each input, so the parent drives every input at least as strongly as a BUFx4,
   the driver of the block's own sign-off.

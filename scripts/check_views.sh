@@ -21,10 +21,11 @@ if ! command -v openroad >/dev/null; then
 fi
 mkdir -p "$TIMC_BUILD/logs"
 
-# The LEF and the source lines, then each Liberty view in a session that
-# loads only its own corner. A part passes only on its own PASS line.
+# The LEF and the source lines, then each corner's pair of Liberty views in a
+# session that loads only that corner, and each pair as a parent reads it. A
+# part passes only on its own PASS line.
 status=0
-for part in lef ss ff; do
+for part in lef ss ff parent_ss parent_ff; do
   log=$TIMC_BUILD/logs/check_views_$part.log
   CHECK_VIEWS_PART=$part openroad -exit -no_init -threads "${THREADS:-8}" \
     "$root/scripts/check_views.tcl" 2>&1 | tee "$log"

@@ -91,7 +91,8 @@ proc read_pin_table {file} {
 # ==============================================================================
 
 set view_names {timc.gds timc.lef timc.v timc_func.sdc timc_shift.sdc
-                timc_ss.lib timc_ff.lib timc_ss.spef timc_ff.spef timc_scan.txt}
+                timc_ss.lib timc_ff.lib timc_ss_early.lib timc_ff_early.lib
+                timc_ss.spef timc_ff.spef timc_scan.txt}
 
 proc view_source {file} {
   set in [open $file r]
@@ -116,7 +117,7 @@ proc view_source {file} {
 # ==============================================================================
 
 # Every line must be one of the statements that an abstract of a block holds.
-proc read_lef {file dbu} {
+proc read_lef_view {file dbu} {
   set in [open $file]
   set lines [split [read $in] \n]
   close $in
@@ -248,7 +249,7 @@ proc check_lef {} {
   set width [$die dx]
   set height [$die dy]
 
-  set lef [read_lef $views/timc.lef $dbu]
+  set lef [read_lef_view $views/timc.lef $dbu]
   set table [read_pin_table $root/doc/interface.rst]
 
   # Outline
@@ -442,7 +443,7 @@ proc read_liberty_view {file} {
   set lines [split [read $in] \n]
   close $in
 
-  set view [dict create library {} attributes {} pins {}]
+  set view [dict create library {} cell {} attributes {} pins {} caps {}]
   set stack {}
   set comment 0
   set number 0
@@ -464,6 +465,7 @@ proc read_liberty_view {file} {
       lappend stack [list $type $argument]
       switch -- $type {
         library { dict set view library $argument }
+        cell    { dict set view cell $argument }
         pin     { set pin $argument }
         timing  { set arc [dict create related_pin {} timing_type {} tables {}] }
         default {
@@ -488,6 +490,8 @@ proc read_liberty_view {file} {
     } elseif {[regexp {^\s*(\w+)\s*:\s*"?([^";]*?)"?\s*;?\s*$} $line -> name value]} {
       if {$depth == 1} {
         dict set view attributes $name $value
+      } elseif {$group eq "pin" && $name eq "capacitance"} {
+        dict set view caps $pin $value
       } elseif {$group eq "timing" && $name in {related_pin timing_type}} {
         dict set arc $name $value
       }
@@ -603,18 +607,22 @@ proc check_liberty {corner} {
   set process [dict get {ss SS ff FF} $corner]
 
   set view [read_liberty_view $views/timc_$corner.lib]
+  set early_view [read_liberty_view $views/timc_${corner}_early.lib]
   set table [read_pin_table $root/doc/interface.rst]
 
-  if {[dict get $view library] ne "timc_$corner"} {
-    miss "library is '[dict get $view library]', not timc_$corner"
-  }
   lassign [kit_conditions $process] voltage temperature
-  foreach {name kit} [list nom_voltage $voltage nom_temperature $temperature] {
-    if {![dict exists $view attributes $name] || abs([dict get $view attributes $name] - $kit) > 1e-6} {
-      miss "$name of the view is not the kit's $kit at $process"
+  foreach {library checked} [list timc_$corner $view timc_${corner}_early $early_view] {
+    if {[dict get $checked library] ne $library || [dict get $checked cell] ne "timc"} {
+      miss "library '[dict get $checked library]' with cell '[dict get $checked cell]', not $library with timc"
     }
-    incr ::figures
+    foreach {name kit} [list nom_voltage $voltage nom_temperature $temperature] {
+      if {![dict exists $checked attributes $name] || abs([dict get $checked attributes $name] - $kit) > 1e-6} {
+        miss "$name of $library is not the kit's $kit at $process"
+      }
+      incr ::figures
+    }
   }
+  same_arcs $view $early_view
 
   # Flat timing of the routed block at this corner alone
   source $platform/liberty_suppressions.tcl
@@ -731,12 +739,28 @@ proc check_liberty {corner} {
         set difference [compare "$port $rf from $clock" $view_value $arrival]
         record $group $port "$rf from $clock" $difference
 
-        # The view has one clock-to-output for setup and hold alike, so hold
-        # at the top sees the output later than its earliest flat arrival.
+        # The early view against the earliest flat arrival
+        set earliest {}
         foreach end [find_timing_paths -from $clock_object -${rf}_to [get_ports $port] -path_delay min \
                        -group_path_count 100 -endpoint_path_count 100] {
-          record "$group early" $port "$rf from $clock" [expr {$view_value - [ps [$end data_arrival_time]]}]
+          set time [ps [$end data_arrival_time]]
+          if {$earliest eq "" || $time < $earliest} {
+            set earliest $time
+          }
         }
+        if {$earliest eq ""} {
+          miss "$port: no min path from $clock in the flat timing"
+          continue
+        }
+        set early_arc [find_arc $early_view $port $clock rising_edge]
+        if {![llength $early_arc]} {
+          miss "$port: no clock-to-output arc from $clock in the early view"
+          continue
+        }
+        set early_value [table_value $early_arc cell_$rf $load]
+        set difference [compare "$port $rf from $clock early" $early_value $earliest]
+        record "$group early" $port "$rf from $clock" $difference
+        record "$group late minus early" $port "$rf from $clock" [expr {$view_value - $early_value}]
       }
     }
     if {!$found} {
@@ -771,17 +795,194 @@ proc check_liberty {corner} {
     }
   }
 
+  summary
+  file delete $sdc_file
+}
+
+proc summary {} {
+  global largest
   foreach key [lsort [dict keys $largest *,count]] {
     set group [lindex [split $key ,] 0]
-    if {[string match "* early" $group]} {
-      note [format "%s: the view is up to %.2f ps later than the earliest flat arrival (%s)" \
-        [lindex $group 0] [dict get $largest $group,worst] [dict get $largest $group,where]]
-    } else {
-      note [format "%s: %d figures, largest difference %.2f ps (%s)" $group \
-        [dict get $largest $group,count] [dict get $largest $group,worst] [dict get $largest $group,where]]
+    note [format "%s: %d figures, largest difference %.2f ps (%s)" $group \
+      [dict get $largest $group,count] [dict get $largest $group,worst] [dict get $largest $group,where]]
+  }
+}
+
+# OpenSTA pairs the -min library with the -max one arc by arc, so the early
+# view must hold the late view's pins and arcs in the same order. Only the
+# clock-to-output tables may differ, and they keep their loads.
+proc same_arcs {late early} {
+  if {[dict get $late caps] ne [dict get $early caps]} {
+    miss "the early view's pins or pin capacitances differ from the late view's"
+  }
+  if {[dict keys [dict get $late pins]] ne [dict keys [dict get $early pins]]} {
+    miss "the early view times other pins than the late view"
+    return
+  }
+  dict for {pin arcs} [dict get $late pins] {
+    set early_arcs [dict get $early pins $pin]
+    if {[llength $arcs] != [llength $early_arcs]} {
+      miss "$pin has [llength $arcs] arcs in the late view and [llength $early_arcs] in the early view"
+      continue
+    }
+    foreach arc $arcs early_arc $early_arcs {
+      incr ::figures
+      set related [dict get $arc related_pin]
+      set type [dict get $arc timing_type]
+      if {$related ne [dict get $early_arc related_pin] || $type ne [dict get $early_arc timing_type]} {
+        miss "$pin: the $type arc from '$related' of the late view is a [dict get $early_arc timing_type] arc in the early view"
+        continue
+      }
+      set tables [dict get $arc tables]
+      set early_tables [dict get $early_arc tables]
+      if {$type eq "rising_edge"} {
+        set same [expr {[dict keys $tables] eq [dict keys $early_tables]}]
+        foreach name [dict keys $tables] {
+          if {$same && [dict get $tables $name index_1] ne [dict get $early_tables $name index_1]} {
+            set same 0
+          }
+        }
+        if {!$same} {
+          miss "$pin: the clock-to-output tables from $related have other names or loads in the early view"
+        }
+      } elseif {$tables ne $early_tables} {
+        miss "$pin: the $type arc from '$related' differs between the views"
+      }
     }
   }
-  file delete $sdc_file
+}
+
+# ==============================================================================
+# Parent
+# ==============================================================================
+
+# A parent that holds the block as a cell reads the late view with -max and
+# the early one with -min. Its clock-to-output at each clocked output and its
+# setup and hold at each clocked input must be the matching view's figure.
+proc check_parent {corner} {
+  global platform root build views largest
+  set largest {}
+
+  set late [read_liberty_view $views/timc_$corner.lib]
+  set early [read_liberty_view $views/timc_${corner}_early.lib]
+  set table [read_pin_table $root/doc/interface.rst]
+
+  # Netlist with every port of the block on a parent port of the same name
+  set widths {}
+  dict for {pin fields} $table {
+    if {![regexp {^([a-z_]+)(?:\[(\d+)\])?$} $pin -> name bit]} {
+      error "no port name in $pin"
+    }
+    set width [expr {$bit eq "" ? 0 : $bit + 1}]
+    if {![dict exists $widths $name] || $width > [lindex [dict get $widths $name] 1]} {
+      dict set widths $name [list [lindex $fields 0] $width]
+    }
+  }
+  set declarations {}
+  set connections {}
+  dict for {name fields} $widths {
+    lassign $fields direction width
+    set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
+    lappend declarations "  [dict get {in input out output} $direction] $range$name;"
+    lappend connections ".$name\($name\)"
+  }
+  set netlist $build/check_views_parent_$corner.v
+  set out [open $netlist w]
+  puts $out "module timc_parent ([join [dict keys $widths] {, }]);"
+  puts $out [join $declarations \n]
+  puts $out "  timc u_timc ([join $connections {, }]);"
+  puts $out "endmodule"
+  close $out
+
+  set tech [glob $platform/lef/asap7_tech_*.lef]
+  if {[llength $tech] != 1} {
+    error "[llength $tech] technology LEF files in the platform"
+  }
+  read_lef $tech
+  read_lef $views/timc.lef
+  read_liberty -max $views/timc_$corner.lib
+  read_liberty -min $views/timc_${corner}_early.lib
+  read_verilog $netlist
+  link_design timc_parent
+  file delete $netlist
+
+  # Propagated clocks, as after the parent's clock tree. With ideal clocks
+  # OpenSTA moves the arcs by the views' clock tree arcs.
+  create_clock -name clk -period 889 [get_ports clk]
+  create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
+  set_propagated_clock [all_clocks]
+
+  set load 10
+  set inputs {}
+  set outputs {}
+  dict for {port fields} $table {
+    lassign $fields direction clock
+    if {$clock eq ""} continue
+    if {$direction eq "in"} {
+      set_input_delay 0 -clock $clock [get_ports $port]
+      lappend inputs $port
+    } else {
+      set_output_delay 0 -clock $clock [get_ports $port]
+      set_load $load [get_ports $port]
+      lappend outputs $port
+    }
+  }
+
+  # The views' own figures, so the allowance covers rounding only
+  set allowed 0.05
+  foreach port $outputs {
+    lassign [dict get $table $port] direction clock
+    set group [regsub {\[\d+\]$} $port {}]
+    set pin_load [expr {$load + [dict get $late caps $port]}]
+    foreach {view side name} [list $late max late $early min early] {
+      set arc [find_arc $view $port $clock rising_edge]
+      if {![llength $arc]} {
+        miss "$port: no clock-to-output arc from $clock in the $name view"
+        continue
+      }
+      foreach rf {rise fall} {
+        set ends [find_timing_paths -rise_from [get_clocks $clock] -${rf}_to [get_ports $port] \
+                    -path_delay $side -endpoint_path_count 1]
+        if {[llength $ends] != 1} {
+          miss "parent $port: no $side $rf path from $clock"
+          continue
+        }
+        set parent [ps [[lindex $ends 0] data_arrival_time]]
+        set expected [table_value $arc cell_$rf $pin_load]
+        agree "parent $port $rf from $clock, $side" $parent $expected $name $allowed
+        record "$group $name" $port "$rf from $clock" [expr {$parent - $expected}]
+      }
+    }
+  }
+
+  foreach port $inputs {
+    lassign [dict get $table $port] direction clock
+    set group [regsub {\[\d+\]$} $port {}]
+    foreach {view side type name} [list $late max setup_rising late $early min hold_rising early] {
+      set arc [find_arc $view $port $clock $type]
+      if {![llength $arc]} continue
+      foreach rf {rise fall} {
+        set ends [find_timing_paths -${rf}_from [get_ports $port] -path_delay $side -endpoint_path_count 1]
+        if {[llength $ends] != 1 || ![[lindex $ends 0] is_check]} {
+          miss "parent $port: no $side $rf check in the block"
+          continue
+        }
+        set parent [ps [[lindex $ends 0] margin]]
+        set expected [table_value $arc ${rf}_constraint]
+        agree "parent $port $type $rf" $parent $expected $name $allowed
+        record "$group $name" $port "$type $rf" [expr {$parent - $expected}]
+      }
+    }
+  }
+
+  summary
+}
+
+proc agree {label parent expected name allowed} {
+  incr ::figures
+  if {abs($parent - $expected) > $allowed} {
+    miss [format "%s: parent %.3f ps, %s view %.3f ps" $label $parent $name $expected]
+  }
 }
 
 # ==============================================================================
@@ -792,6 +993,7 @@ if {[catch {
   switch -- $part {
     lef     { check_lef }
     ss - ff { check_liberty $part }
+    parent_ss - parent_ff { check_parent [string range $part 7 end] }
     default { error "unknown part '$part'" }
   }
 } error]} {

@@ -57,7 +57,7 @@ design = json.load(open(sys.argv[1]))
 bench = design["bench"]
 files = [design["model"]] if str(design.get("model") or "").endswith((".sv", ".v")) else []
 print(" ".join(["-I" + path for path in bench["inc"]] + files + bench["files"]))
-' design.json) || fail "cannot read the bench from design.json"
+' "${DESIGN_JSON:-design.json}") || fail "cannot read the bench from design.json"
 
 # ==============================================================================
 # Gate-level simulator

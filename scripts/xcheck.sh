@@ -5,7 +5,8 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=${1:-$root/build/xcheck}
+out=${1:-${XCHECK_OUT:-$root/build/xcheck}}
+design=${DESIGN_JSON:-$root/design.json}
 mkdir -p "$out"
 
 # Run-time copy of the kit's sequential models under the low-Vt names
@@ -13,7 +14,7 @@ models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_
 test -r "$models"
 sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$models" > "$out/cells_seq_l.v"
 
-sources=$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
+sources=$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 cd "$root"
 iverilog -g2012 -o "$out/xcheck.vvp" -s timc_xcheck_tb \

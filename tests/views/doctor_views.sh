@@ -88,11 +88,46 @@ edit "$sections/views/timc.lef" '
 
 edit "$sections/views/timc_func.sdc" '!/made from/ { print }'
 
+# Third copy: the early clock-to-output of ddc_data[39] (rising output) 10 ps
+# earlier in the FF early view, and the hold of adc_data[5] (rising input)
+# 10 ps later in the SS early view
+early=$build/views_doctored_early
+make_copy "$early"
+
+edit "$early/views/timc_ff_early.lib" '
+  /pin\("/ { in_pin = ($0 ~ /pin\("ddc_data\[39\]"\)/) }
+  in_pin && /cell_rise/ { in_rise = 1 }
+  in_rise && /values\(/ && !done {
+    match($0, /"[^"]+"/)
+    count = split(substr($0, RSTART + 1, RLENGTH - 2), value, ",")
+    list = ""
+    for (i = 1; i <= count; i++) {
+      list = list (i > 1 ? "," : "") sprintf("%.5f", value[i] - 10)
+    }
+    $0 = substr($0, 1, RSTART) list substr($0, RSTART + RLENGTH - 1)
+    done = 1
+  }
+  { print }'
+
+edit "$early/views/timc_ss_early.lib" '
+  /pin\("/ { in_pin = ($0 ~ /pin\("adc_data\[5\]"\)/) }
+  in_pin && /timing_type : hold_rising/ { in_hold = 1 }
+  in_hold && /rise_constraint/ { in_rise = 1 }
+  in_rise && /values\(/ && !done {
+    match($0, /"[-0-9.]+"/)
+    value = substr($0, RSTART + 1, RLENGTH - 2) + 10
+    $0 = substr($0, 1, RSTART) sprintf("%.5f", value) substr($0, RSTART + RLENGTH - 1)
+    done = 1
+  }
+  { print }'
+
 # ==============================================================================
 # Check
 # ==============================================================================
 
-# Each copy must fail, and for the doctored items, not for anything else.
+# Each copy must fail, and for the doctored items, not for anything else. The
+# parent parts time the doctored views as they are, so they add no miss
+# unless a view cannot be read.
 status=0
 expect() {
   local copy=$1
@@ -120,12 +155,19 @@ expect() {
 
 expect "$arc_and_pin" \
   "^MISS adc_data\[5\] setup_rising rise: view" \
+  "^MISS adc_data\[5\]: the setup_rising arc from 'clk' differs between the views" \
   "^MISS pin reg_ack: LEF shapes"
 
+# The cut view stops the FF part and the FF parent part alike.
 expect "$sections" \
+  "^MISS the check could not run: .*timc_ff.lib ends inside" \
   "^MISS the check could not run: .*timc_ff.lib ends inside" \
   "^MISS M5 is not blocked over the whole outline" \
   "^MISS timc_func.sdc names no build folder and commit"
+
+expect "$early" \
+  "^MISS ddc_data\[39\] rise from clk early: view" \
+  "^MISS adc_data\[5\]: the hold_rising arc from 'clk' differs between the views"
 
 if [ $status -ne 0 ]; then
   echo "DOCTORED VIEWS: the check did not fail as expected"
