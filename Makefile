@@ -246,12 +246,23 @@ SIGNOFF_OUT   ?= build/signoff/$(notdir $(BUILD))
 ECO_SIGNOFF_OUT ?= build/signoff/$(notdir $(ECO_BUILD))
 SIGNOFF_FLAGS ?=
 
+# The two configurations run side by side, release 1.0 on the first eight
+# cores and the ECO on the other seven, each with its own checks after it.
+ECO_CPUS      ?= 8-14
+
 signoff: $(BUILD)/6_final.gds $(BUILD)/1_synth.v views eco-views
+	( status=0; \
+	  $(PINNED) signoff run signoff/timc.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks || status=1; \
+	  exit $$status ) > $(LOGS)/signoff_release.log 2>&1 & release=$$!; \
+	( status=0; \
+	  taskset -c $(ECO_CPUS) signoff run signoff/timc_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory -k eco-own-checks CPUS=$(ECO_CPUS) || status=1; \
+	  exit $$status ) > $(ECO_BUILD)/logs/signoff_eco.log 2>&1 & eco=$$!; \
 	status=0; \
-	signoff run signoff/timc.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	signoff run signoff/timc_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	cat $(LOGS)/signoff_release.log $(ECO_BUILD)/logs/signoff_eco.log; \
 	exit $$status
 
 # The targets that signoff does not measure, on the final layout
@@ -359,8 +370,8 @@ $(ECO_BUILD)/5_3_eco_placed.def: $(BUILD)/6_final.odb $(call stamp,flow/eco_free
 	mkdir -p $(ECO_BUILD)/logs
 	$(ECO_ENV) $(OPENROAD) flow/eco_free.tcl 2>&1 | tee $(ECO_BUILD)/logs/5_3_eco.log
 
-$(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/5_3_eco_placed.def $(call stamp,flow/eco_route.tcl)
-	$(ECO_ENV) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_route.log
+$(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/5_3_eco_placed.def $(call stamp,flow/eco_reroute.tcl flow/eco_route.tcl flow/eco_window.tcl)
+	$(ECO_ENV) TIMC_CPUS=$(CPUS) tclsh flow/eco_reroute.tcl 2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_reroute.log
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_3_eco.odb $(call stamp,flow/final.tcl flow/rvt.tcl $(TIMING))
 	TIMC_BUILD=$(CURDIR)/$(ECO_BUILD) $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
@@ -396,7 +407,9 @@ eco-layout: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/scan_ch
 eco-views: eco-layout
 	$(ECO_MAKE) views
 
-eco-own-checks: eco-layout
+# Without prerequisites, so that it can run beside the release's own checks
+# once eco-views has built the layout
+eco-own-checks:
 	$(ECO_MAKE) -k own-checks EARLY_DB=$(ECO_BUILD)/6_final.odb \
 	  SCAN_OUT=build/scan_eco XCHECK_OUT=build/xcheck_eco POWER_OUT=build/targets_eco/power \
 	  VT_OUT=build/targets_eco/vt GATING_OUT=build/targets_eco/gating

@@ -1,10 +1,11 @@
 # ------------------------------------------------------------------------------
-# eco_route.tcl     routing of the ECO's changed nets only
+# eco_route.tcl     one routing round of the ECO's changed nets
 # ------------------------------------------------------------------------------
 
 set platform  $::env(PLATFORM_DIR)
 set root      $::env(TIMC_ROOT)
 set eco_build $::env(TIMC_ECO_BUILD)
+set round     $::env(TIMC_ECO_ROUND)
 
 set_thread_count 8
 
@@ -21,28 +22,81 @@ read_def $eco_build/5_3_eco_placed.def
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The DEF carries no global connection rules, so those of the power grid
+# stage are set again, for the new cells here and the fillers later.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
 # ==============================================================================
 # Held wiring
 # ==============================================================================
 
+# Nets without wires are those of the edit
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open_nets $net
+  }
+}
+
+# The window around their pins, 2 um wider on each side
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set window {}
+foreach net $open_nets {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$window eq ""} {
+      set window $edges
+    } else {
+      lassign $window x0 y0 x1 y1
+      set window [list [expr {min($x0, [lindex $edges 0])}] [expr {min($y0, [lindex $edges 1])}] \
+                       [expr {max($x1, [lindex $edges 2])}] [expr {max($y1, [lindex $edges 3])}]]
+    }
+  }
+}
+lassign $window x0 y0 x1 y1
+set window [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+puts [format "eco: %d nets to route, window (%.3f %.3f) to (%.3f %.3f) um" [llength $open_nets] \
+  {*}[lmap coordinate $window {expr {$coordinate / 1000.0}}]]
+
+# The window and the edit's nets, for the check of each round
+set file [open $eco_build/5_3_window.txt w]
+puts $file $window
+foreach net $open_nets {
+  puts $file [$net getName]
+}
+close $file
+
 # The router sweeps the whole block even for a few nets, and with all nets
 # regular it left hundreds of violations on wires that no change touched.
-# Every routed net is therefore made special for the routing, with its shapes
+# Every other net is therefore made special for the routing, with its shapes
 # as fixed special wires, and gets its own wiring back afterwards unchanged.
+# The router does not check corner and end-of-line spacing against special
+# wires, so a net that a new wire violated in an earlier round stays regular,
+# with its wires, in this one (eco_reroute.tcl).
+set regular {}
+foreach net $open_nets {
+  dict set regular [$net getName] 1
+}
+set file [open $eco_build/5_3_regular.txt]
+foreach name [split [string trim [read $file]] "\n"] {
+  if {$name ne ""} {
+    dict set regular $name 1
+  }
+}
+close $file
+
 set held {}
-set open_nets {}
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+  if {[$net isSpecial] || [dict exists $regular [$net getName]]} continue
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend open_nets [$net getName]
-    }
-    continue
-  }
+  if {$wire eq "NULL"} continue
   set special_wire [odb::dbSWire_create $net ROUTED]
   $path_iterator begin $wire
   while {[$path_iterator getNextPath $path]} {
@@ -65,8 +119,7 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held [list $net $wire $special_wire]
 }
-puts "eco: [llength $held] nets held as special wiring, [llength $open_nets] nets to route"
-puts "eco: to route: [join $open_nets { }]"
+puts "eco: round $round, [llength $held] nets held as special wiring, [dict size $regular] regular"
 
 # ==============================================================================
 # Routing
@@ -74,8 +127,12 @@ puts "eco: to route: [join $open_nets { }]"
 
 global_route -verbose
 
+# Regular nets next to special wires can keep markers that no move of the
+# edit's nets clears, so the rounds are cut at eight iterations and the
+# window check after the round judges the result.
 detailed_route \
-  -output_drc $eco_build/5_3_route_drc.rpt \
+  -droute_end_iter 8 \
+  -output_drc $eco_build/5_3_route_drc_round$round.rpt \
   -verbose 1
 
 foreach record $held {
@@ -89,22 +146,16 @@ foreach record $held {
 # Checks
 # ==============================================================================
 
-set report [open $eco_build/5_3_route_drc.rpt]
-set drc_count [regexp -all {violation type:} [read $report]]
-close $report
-if {$drc_count != 0} {
-  error "eco: $drc_count routing violations, see 5_3_route_drc.rpt"
-}
 if {[check_antennas -report_file $eco_build/5_3_antenna.rpt] != 0} {
   error "eco: antenna violations, see 5_3_antenna.rpt"
 }
-foreach name $open_nets {
-  if {[[$block findNet $name] getWire] eq "NULL"} {
-    error "eco: net $name has no wires"
+foreach net $open_nets {
+  if {[$net getWire] eq "NULL"} {
+    error "eco: net [$net getName] has no wires"
   }
 }
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
-write_db $eco_build/5_3_eco.odb
+write_db $eco_build/5_3_eco_round$round.odb
