@@ -248,21 +248,23 @@ SIGNOFF_FLAGS ?=
 
 # The two configurations run side by side, release 1.0 on the first eight
 # cores and the ECO on the other seven, each with its own checks after it.
+# The ECO's stages are built on its cores while release 1.0 is signed off.
 ECO_CPUS      ?= 8-14
 
-signoff: $(BUILD)/6_final.gds $(BUILD)/1_synth.v views eco-views
+signoff: $(BUILD)/6_final.gds $(BUILD)/1_synth.v views
 	( status=0; \
 	  $(PINNED) signoff run signoff/timc.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory -k own-checks || status=1; \
 	  exit $$status ) > $(LOGS)/signoff_release.log 2>&1 & release=$$!; \
-	( status=0; \
+	( $(MAKE) --no-print-directory eco-views CPUS=$(ECO_CPUS) || exit 1; \
+	  status=0; \
 	  taskset -c $(ECO_CPUS) signoff run signoff/timc_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory -k eco-own-checks CPUS=$(ECO_CPUS) || status=1; \
-	  exit $$status ) > $(ECO_BUILD)/logs/signoff_eco.log 2>&1 & eco=$$!; \
+	  exit $$status ) > $(LOGS)/signoff_eco.log 2>&1 & eco=$$!; \
 	status=0; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
-	cat $(LOGS)/signoff_release.log $(ECO_BUILD)/logs/signoff_eco.log; \
+	cat $(LOGS)/signoff_release.log $(LOGS)/signoff_eco.log; \
 	exit $$status
 
 # The targets that signoff does not measure, on the final layout

@@ -37,8 +37,11 @@ proc violations {file} {
   return [lsort -unique $found]
 }
 
+set blocked_file [open $eco_build/5_3_blocked.txt w]
+close $blocked_file
 set regular_file [open $eco_build/5_3_regular.txt w]
 close $regular_file
+set blocked {}
 set regular {}
 
 for {set round 1} {$round <= 4} {incr round} {
@@ -78,14 +81,30 @@ for {set round 1} {$round <= 4} {incr round} {
   puts "eco: round $round, [llength $new_violations] new violations in the window"
   if {[llength $new_violations] == 0} break
 
+  # The signal nets of each marker stay regular in the next round. A marker
+  # with a clock net, 30 nm wider on each side, is kept clear instead.
   foreach violation $new_violations {
     puts "eco:   $violation"
+    set clock 0
     foreach {match name} [regexp -all -inline {net:(\S+)} $violation] {
-      if {$name ni $edit_nets && $name ni $regular} {
+      if {$name in $edit_nets} continue
+      if {[regexp {clk|clock} $name]} {
+        set clock 1
+      } elseif {$name ni $regular} {
         lappend regular $name
       }
     }
+    if {!$clock} continue
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+          $violation -> x0 y0 x1 y1 layer]} {
+      error "eco: unparsed violation: $violation"
+    }
+    lappend blocked [list $layer [expr {round($x0 * 1000) - 30}] [expr {round($y0 * 1000) - 30}] \
+                                 [expr {round($x1 * 1000) + 30}] [expr {round($y1 * 1000) + 30}]]
   }
+  set blocked_file [open $eco_build/5_3_blocked.txt w]
+  puts $blocked_file [join [lsort -unique $blocked] "\n"]
+  close $blocked_file
   set regular_file [open $eco_build/5_3_regular.txt w]
   puts $regular_file [join $regular "\n"]
   close $regular_file
@@ -95,4 +114,4 @@ if {[llength $new_violations] != 0} {
   error "eco: [llength $new_violations] new violations in the window after four rounds"
 }
 file copy -force $eco_build/5_3_eco_round$round.odb $eco_build/5_3_eco.odb
-puts "eco: routed in $round rounds, [llength $regular] nets kept regular: [join $regular { }]"
+puts "eco: routed in $round rounds, [llength $regular] nets kept regular ([join $regular { }]), [llength [lsort -unique $blocked]] clock markers kept clear"

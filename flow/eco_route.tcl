@@ -75,8 +75,10 @@ close $file
 # Every other net is therefore made special for the routing, with its shapes
 # as fixed special wires, and gets its own wiring back afterwards unchanged.
 # The router does not check corner and end-of-line spacing against special
-# wires, so a net that a new wire violated in an earlier round stays regular,
-# with its wires, in this one (eco_reroute.tcl).
+# wires. So a signal net that a new wire violated in an earlier round stays
+# regular, with its wires, in this one (eco_reroute.tcl). A clock net stays
+# special, because the router writes a regular clock net back without its
+# taper, and its marker becomes a routing obstruction on its layer instead.
 set regular {}
 foreach net $open_nets {
   dict set regular [$net getName] 1
@@ -86,6 +88,16 @@ foreach name [split [string trim [read $file]] "\n"] {
   if {$name ne ""} {
     dict set regular $name 1
   }
+}
+close $file
+
+set obstructions {}
+set tech [[ord::get_db] getTech]
+set file [open $eco_build/5_3_blocked.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  if {$line eq ""} continue
+  lassign $line layer_name x0 y0 x1 y1
+  lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer_name] $x0 $y0 $x1 $y1]
 }
 close $file
 
@@ -119,7 +131,7 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held [list $net $wire $special_wire]
 }
-puts "eco: round $round, [llength $held] nets held as special wiring, [dict size $regular] regular"
+puts "eco: round $round, [llength $held] nets held as special wiring, [dict size $regular] regular, [llength $obstructions] obstructions"
 
 # ==============================================================================
 # Routing
@@ -127,9 +139,8 @@ puts "eco: round $round, [llength $held] nets held as special wiring, [dict size
 
 global_route -verbose
 
-# Regular nets next to special wires can keep markers that no move of the
-# edit's nets clears, so the rounds are cut at eight iterations and the
-# window check after the round judges the result.
+# A marker that an obstruction cannot clear stays through every iteration,
+# so each round stops after eight and the window check judges it.
 detailed_route \
   -droute_end_iter 8 \
   -output_drc $eco_build/5_3_route_drc_round$round.rpt \
@@ -140,6 +151,9 @@ foreach record $held {
   odb::dbSWire_destroy $special_wire
   $net clearSpecial
   $wire attach $net
+}
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 
 # ==============================================================================
