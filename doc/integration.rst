@@ -17,11 +17,14 @@ and is controlled through a register port on its north edge. Its ports,
 registers and handshakes are given in the timc interface specification, and
 its function in the timc specification.
 
-The figures in these notes come from run input-gate (commit 68995ee), the
-run of record, in which ``make signoff`` built the block from a clean checkout
-and ran ``make views`` and ``make check-views`` on it. A figure from an earlier
-run names that run. Each table names its run, so that a later run can replace
-its figures.
+Release 1.1 is the layout of release 1.0 with a functional ECO in the
+capture unit (six cells added, the nets with new pins rerouted), so outline,
+pins, supplies, clocks and blockages are those of release 1.0. Its views are
+built by ``make eco-views`` into ``build/timc_eco/views/``, and ``make
+views`` still gives those of release 1.0. The figures in these notes come
+from run input-gate (commit 68995ee), the run of record of release 1.0, unless
+a table names run bank-free, the run of record of release 1.1. Each table
+names its run, so that a later run can replace its figures.
 
 2. Hand-off views
 -----------------

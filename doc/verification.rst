@@ -152,8 +152,8 @@ earlier parts removed showed the wrap check failing (``BANK_STATUS`` after the
 commits, and the engine reading ``u_snap1``) and the ``FREEZE`` check failing
 at the next commit's swap.
 
-On the patched copy, signoff's mutant check caught 28 of 30 mutants over all
-modules and 17 of 20 in control logic, with the same five survivors as in
+On the patched copy in run bank-free, signoff's mutant check caught 28 of
+30 mutants over all modules and 17 of 20 in control logic, with the same five survivors as in
 section 2. No mutant of the draw fell on the new free term, so the release
 1.0 RTL above stands in for that term stuck at 0. Coverage was 98.98% of lines
 and 98.62% of branches. The branch of ``timc_buffers`` in which the engine

@@ -17,3 +17,5 @@ m7-grid-signoff,2026-12-24,signoff,14.9,0,-6.51,0,0,23279,first full sign-off: h
 m7-grid-eco,2026-12-24,signoff,6.1,0,4.86,0,0,23279,Vt swap ECO without rerouting: leakage 0.837 to 0.424 mW at SS; RVT 67.6% SLVT 4.25%; port skew 49.1 ps on stage1_valid; IR 0.99%; idle 16.0%/20.0% of full load
 input-gate,2026-12-24,signoff,6.5,0,3.24,0,0,23279,run of record at 68995ee from a clean checkout: SIGNOFF PASS (28); port skew 22.7 ps SS; idle 12.9%/9.3% and partial 72.5%/71.1% of full at SS/TT; IR 0.97%; 49463 synthesized and 54912 placed cells; make signoff 14177 s
 release-1.0,2026-12-24,signoff,6.5,0,3.24,0,0,23279,release run at 0412d58: make signoff SIGNOFF_FLAGS=--release on the build of run input-gate; SIGNOFF PASS (29) with the record check; every figure equal to run input-gate
+eco-route,2026-12-25,eco_route,,,,0,5,23279,six routing attempts of the release 1.1 ECO on copies of the release build; the whole-block router left 391 violations; special-net hold from the database stopped with DRT-0300; from the DEF it routed clean but sign-off found 5 corner and end-of-line markers; rounds checked in a window left none
+bank-free,2026-12-25,signoff,6.6,0,3.24,0,0,23279,run of record of release 1.1 at 4259055: release 1.0 rebuilt from an empty folder at e9323cb and signed off again (SIGNOFF PASS 28) and the ECO built and signed off (SIGNOFF PASS 29); 6 cells added and 17 nets rerouted; no clock wire changed
