@@ -411,8 +411,14 @@ eco-views: eco-layout
 
 # Without prerequisites, so that it can run beside the release's own checks
 # once eco-views has built the layout
+# The checks are named one by one, because the -o flags of ECO_MAKE do not
+# reach the make that own-checks starts for the targets, which then tried to
+# remake the ECO's stages.
 eco-own-checks:
-	$(ECO_MAKE) -k own-checks EARLY_DB=$(ECO_BUILD)/6_final.odb \
+	$(ECO_MAKE) -k scan-shift xcheck check-floorplan check-views vt-mix clock-gating power-ratios \
+	  EARLY_DB=$(ECO_BUILD)/6_final.odb \
+	  TARGET_NETLIST=$(ECO_BUILD)/6_final.v TARGET_SPEF=$(ECO_BUILD)/6_final.spef \
+	  TARGET_DB=$(ECO_BUILD)/6_final.odb \
 	  SCAN_OUT=build/scan_eco XCHECK_OUT=build/xcheck_eco POWER_OUT=build/targets_eco/power \
 	  VT_OUT=build/targets_eco/vt GATING_OUT=build/targets_eco/gating
 
