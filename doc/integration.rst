@@ -310,7 +310,12 @@ full     TT      16.86                    12.63 (estimate)     input-gate
 =======  ======  =======================  ===================  ===========
 
 Idle power is 12.9% of full load at SS and 9.3% at TT, and partial load is
-72.5% and 71.1%, within the specification's 15% and 85%.
+72.5% and 71.1%, within the specification's 15% and 85%. On the ECO's layout
+of release 1.1 (run bank-free's layout, checked with ``make eco-own-checks``
+at commit 653f6e1) the same runs gave 1.80, 10.10 and 13.93 mW at SS and
+1.57, 11.99 and 16.86 mW at TT for the standard cells, with the same ratios,
+and the same SRAM figures. The six added cells move no figure of the
+table by more than 0.2 uW.
 
 The SRAM figures barely move between loads because the SRAM view charges
 1.345 pJ on every rise and fall of ``clk`` whatever ``ce_in`` and ``we_in``

@@ -24,7 +24,28 @@ built and signed off on cores 8 to 14. The tool's last lines::
     SIGNOFF PASS timc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Both configurations wrote their figures to ``runs/signoff.csv`` (25 rows
-each). @@OWN@@
+each). Every own check of release 1.0 passed: SCAN PASS, XCHECK PASS,
+``check_floorplan: clean``, CHECK VIEWS PASS, VT PASS, GATING PASS and POWER
+PASS. On the ECO's layout SCAN PASS (8 chains, 5,952 flops), XCHECK PASS on
+the patched RTL, ``check_floorplan: clean`` and CHECK VIEWS PASS (1,391 LEF,
+1,752 timing and 1,248 parent figures a corner) followed. ``make signoff``
+then exited with status 2 after 3,313 s (55 min), in its last step::
+
+    make[3]: Circular build/timc_eco/5_3_eco_placed.def <- build/timc_eco/6_final.odb dependency dropped.
+    Error: eco_free.tcl, 107 eco: net u_adapt.u_capture.g_bank\[0\].swap_full exists already
+    make[3]: *** [Makefile:373: build/timc_eco/5_3_eco_placed.def] Error 1
+    make[1]: *** [Makefile:415: eco-own-checks] Error 2
+
+The make that ``own-checks`` starts for the Vt-mix, clock-gating and
+power-ratio checks did not inherit the ``-o`` flags that keep the ECO's
+stage databases as they are, so it tried to remake the ECO's stages on the
+ECO's own final database. Both scripts stopped before writing anything, but
+they overwrote the logs ``1_synth.log`` and ``5_3_eco.log`` of the ECO stage
+(the lines quoted below were read before that). Commit 653f6e1 names the
+ECO's own checks one by one in a single make, and ``make eco-own-checks``
+from a clean checkout of it on the same build folder gave SCAN PASS, XCHECK
+PASS, ``check_floorplan: clean``, CHECK VIEWS PASS, VT PASS (1.62% SLVT),
+GATING PASS (99.01%) and POWER PASS (idle 12.9% and 9.3%, partial 72.5% and 71.1% of full load at SS and TT).
 
 2. ECO
 ------

@@ -18,56 +18,118 @@ its instance name or the module wire it drives, and a gate that synthesis
 left unnamed from its neighbours in the netlist. `runs/timc_routed.png` shows every routed wire
 and `runs/timc_placed.png` the placed block, both of the same run.
 
-**The block is signed off.** Run input-gate, `make signoff` from a clean
-checkout of commit 68995ee, gave SIGNOFF PASS (28 checks passed, 6 not
-applicable with their reasons), and every own check passed. `signoff/pending`
-is empty. Release 1.0 is commit 0412d58, described under "Release" below.
+Release 1.1 is release 1.0 with one change, made as a functional ECO on the
+released layout: the capture unit frees a stale snapshot bank at the swap
+after the one that made it stale, so the engine never takes a snapshot
+corrected by taps other than the active ones, however often the 8-bit tap
+generation wraps. The ECO adds six cells and reroutes only the nets whose
+pins changed. The hand-off views of 1.1 add an early Liberty view at each
+corner for hold.
+
+**Release 1.1 is signed off by sign-off, with one own-check step run
+separately.** Run bank-free, `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit 4259055, gave SIGNOFF PASS for the ECO's
+configuration (29 checks passed, 5 not applicable with their reasons) and
+again for release 1.0's (28 passed), and every own check of release 1.0
+passed. `make signoff` exited 2 after 3,313 s because its last step, the
+ECO's Vt-mix, clock-gating and power-ratio checks, tried to remake the ECO's
+stages and stopped. That step was fixed at commit 653f6e1 and then run on
+the same layout (`make eco-own-checks`), where every own check passed. `signoff/pending`
+is empty. The layout pictures in `runs/` are those of release 1.0, which the
+ECO changes by six cells.
 
 ## Release
 
-Release 1.0 is commit 0412d58: the design and flow of the run of record
-(commit 68995ee) with its sign-off figures in `runs/signoff.csv` and an empty
-`signoff/pending`. Its release run, `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of 0412d58 on a copy of the run of record's build
-folder, rebuilt no stage (no input had changed in content), gave
+Release 1.1 is commit 653f6e1. Release 1.0 is commit 0412d58.
 
-    SIGNOFF PASS timc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+**What changed and why.** In release 1.0 a snapshot bank that stayed full and
+unread while the generation went round once matched the generation again,
+and the engine then made one update from a gradient of other taps (for
+example after 254 commits with adaptation off and then setting `ADAPT_EN`).
+Release 1.1 frees a full bank that is available, which is exactly a full
+stale bank, at the edge that ends a swap pulse. A bank therefore goes stale
+at the first swap after its capture began and is freed at the second, and
+until then `BANK_STATUS` shows it full with its tag, so a snapshot kept under
+`FREEZE` still reads back. The rule is in the specification (sections 3.2
+and 3.6) and the interface (`BANK_STATUS`, collisions), and the review
+findings E1 to E3 of the change are in `doc/design_review.rst`.
 
-with the record check included and the release bars met, and every own check
-passed. Every sign-off figure equals run input-gate's and the table below
-(`runs/2026-12-24-release-1.0.rst`). Nothing is pending. The release run did
-not rebuild the block from an empty folder; run input-gate did, at 68995ee.
+**How it is built.** The design and flow of release 1.0 are unchanged in
+`rtl/`, `tb/` and `flow/`, so `make` still rebuilds release 1.0's layout in
+`build/timc/`. The RTL, model and testbench change of 1.1 is `eco/rtl.patch`
+and `eco/bench.patch`, which `make eco-src` applies to a copy in
+`build/timc_eco/src/`. The ECO itself is a script on release 1.0's routed
+database:
+
+- `flow/eco_edit.tcl` maps the new gate-enable term by hand onto the
+  netlist (per bank a NOR2, an OA211 and an OR2 in front of the state clock
+  gate) and finds every net it uses by query; `flow/eco_synth.tcl` applies
+  the same edit to the released synthesized netlist for equivalence;
+- `flow/eco_free.tcl` places the six cells on filler sites beside the
+  bank-state flops and clock gates with every other cell locked;
+- `flow/eco_reroute.tcl` routes the changed nets in rounds from the DEF,
+  with every other net held as fixed special wiring, until a DRC check of a
+  window around the edit finds no new marker
+  (`runs/2026-12-25-eco-route.rst`);
+- `flow/final.tcl` of release 1.0 fills and writes the final database, and
+  `scripts/compare_wiring.py` fails the build if any clock net's wiring
+  differs from release 1.0's.
+
+`signoff/timc_eco.toml` signs off the ECO with the same locked limits, the
+patched RTL, the released synthesized netlist with the same edit, and a
+`[frozen]` table against release 1.0's final database that keeps the outline,
+pins, pin order, placement and clock tree. Its own goals bound the cells
+added (6) and removed, moved (0) and the nets rerouted (40). To build either
+release from a clean checkout of 653f6e1:
+
+- `make signoff` builds release 1.0 in `build/timc/` and the ECO in
+  `build/timc_eco/`, signs off both configurations side by side and runs the
+  own checks on both layouts;
+- `make views` gives release 1.0's views and `make eco-views` those of 1.1
+  in `build/timc_eco/views/`;
+- release 1.0 alone is also `git checkout 0412d58 && make signoff`.
+
+Run bank-free is the run of record of release 1.1
+(`runs/2026-12-25-bank-free.rst`). Its build folder was started empty in
+this session and rebuilt release 1.0 from synthesis, with a final netlist
+and DEF equal byte for byte to run input-gate's. The release run with
+`--release` was not run for release 1.1. Release 1.0's own release run is
+`runs/2026-12-24-release-1.0.rst`.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of run
-input-gate, the run of record: `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit 68995ee with an empty build folder, which took
-14,177 s (3 h 56 min) on eight threads (`runs/2026-12-24-input-gate.rst`). Its sign-off
-figures are in `runs/signoff.csv`, and every run is listed in
-`runs/runs.csv`.
+The table compares the specification's targets with the figures of the ECO's
+layout in run bank-free, the run of record of release 1.1:
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 4259055
+(`runs/2026-12-25-bank-free.rst`). Its build folder was started empty in the
+same session, where release 1.0 was rebuilt from synthesis at commit e9323cb
+(no release 1.0 stage input differs), and the run rebuilt every ECO stage.
+The release 1.0 configuration passed again in the same run with the figures
+of run input-gate. The sign-off figures of both are in `runs/signoff.csv`,
+and every run is listed in `runs/runs.csv`.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured on release 1.1 | Run, commit |
 |---|---|---|---|
-| Sample clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | +6.5 ps (TT +94.4, FF +137.9); shift mode +634.8 ps at SS | input-gate, 68995ee |
-| Hold at SS and FF | slack at least 0 | +3.2 ps at FF, +17.6 ps at SS, +10.3 ps at TT; shift mode the same | input-gate, 68995ee |
-| Port register skew | within 44.45 ps of the mean (signoff) | 22.7 ps at SS, 17.3 ps at FF; 0 of 255 registers over | input-gate, 68995ee |
-| Clock slew at TT | at most 60 ps (signoff) | 30.5 ps | input-gate, 68995ee |
-| Latency, converter to DDC | at most 7 cycles | 6 cycles (bench test=workload) | input-gate, 68995ee |
-| Throughput | 8 samples a cycle | 8 (bench test=workload) | input-gate, 68995ee |
-| Adaptation block, TAPS = 4 | at most 9,000 + 2,048 | 10,617 cycles (budget 8,569 beyond the capture) | input-gate, 68995ee |
-| Cells | about 52,000 (ceiling 104,000) | 49,463 synthesized (46,109 logic), 54,912 placed | input-gate, 68995ee |
-| Outline | about 2:1 at 54%; die 22,800 to 23,300 um2 | die 213.408 x 109.08 um = 23,279 um2; core 2.00:1 at 54.7% at the floorplan, 60.0% routed | input-gate, 68995ee |
-| SLVT share | at most 32% of cells | 1.62% (RVT 64.98%, LVT 33.40%) | input-gate, 68995ee |
-| Flops behind clock gates | at least 90% | 99.01% | input-gate, 68995ee |
-| Idle power, SS / TT | at most 15% of full load | 12.9% / 9.3% (1.80 of 13.93 mW, 1.57 of 16.86 mW) | input-gate, 68995ee |
-| Partial-load power, SS / TT | at most 85% of full load | 72.5% / 71.1% | input-gate, 68995ee |
-| Static IR drop | at most 3% per rail | 0.97% VDD, 0.73% VSS (each SRAM counted as 3 mW) | input-gate, 68995ee |
-| Power at TT, with SRAMs | (none) | 41.43 mW (SRAMs 24.66 mW, estimate; leakage 0.562 mW) | input-gate, 68995ee |
-| DRC | no class beyond a stock block's | 0 violations | input-gate, 68995ee |
-| Signal routing layers | M1 to M7, M8 and M9 for power | held by signoff's routing check and `make check-floorplan` | input-gate, 68995ee |
-| Bench quality | (signoff) | coverage 98.98% of lines, 99.08% of branches; mutants 93.3% caught (28 of 30), 85% in control logic (17 of 20) | input-gate, 68995ee |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record (each with its reason in the report) | input-gate, 68995ee |
+| Sample clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | +6.6 ps (TT +94.4, FF +137.9); shift mode +634.8 ps at SS | bank-free, 4259055 |
+| Hold at SS and FF | slack at least 0 | +3.2 ps at FF, +17.6 ps at SS, +10.3 ps at TT; shift mode the same | bank-free, 4259055 |
+| Port register skew | within 44.45 ps of the mean (signoff) | 22.7 ps at SS | bank-free, 4259055 |
+| Clock slew at TT | at most 60 ps (signoff) | 30.5 ps | bank-free, 4259055 |
+| Latency, converter to DDC | at most 7 cycles | 6 cycles (bench test=workload) | bank-free, 4259055 |
+| Throughput | 8 samples a cycle | 8 (bench test=workload) | bank-free, 4259055 |
+| Adaptation block, TAPS = 4 | at most 9,000 + 2,048 | 10,617 cycles (budget 8,569 beyond the capture) | bank-free, 4259055 |
+| Cells | about 52,000 (ceiling 104,000) | 49,469 synthesized with the edit (46,115 logic), 54,918 placed | bank-free, 4259055 |
+| ECO size (own goals) | at most 6 cells added, 0 removed or moved, 40 nets rerouted | 6 added, 0 removed, moved or resized, 17 nets rerouted, no clock wire changed | bank-free, 4259055 |
+| Outline | about 2:1 at 54%; die 22,800 to 23,300 um2 | die 213.408 x 109.08 um = 23,279 um2; core 2.00:1, 60.0% routed | bank-free, 4259055 |
+| SLVT share | at most 32% of cells | 1.62% (RVT 64.97%, LVT 33.41%) | bank-free layout, 653f6e1 |
+| Flops behind clock gates | at least 90% | 99.01% (5,893 of 5,952) | bank-free layout, 653f6e1 |
+| Idle power, SS / TT | at most 15% of full load | 12.9% / 9.3% (1.80 of 13.93 mW, 1.57 of 16.86 mW) | bank-free layout, 653f6e1 |
+| Partial-load power, SS / TT | at most 85% of full load | 72.5% / 71.1% | bank-free layout, 653f6e1 |
+| Static IR drop | at most 3% per rail | 0.97% VDD, 0.73% VSS (each SRAM at its view's power plus 3 mW) | bank-free, 4259055 |
+| Power at TT, with SRAMs | (none) | 41.43 mW (SRAMs 24.66 mW, estimate; leakage 0.562 mW) | bank-free, 4259055 |
+| DRC | no class beyond a stock block's | 0 violations | bank-free, 4259055 |
+| Signal routing layers | M1 to M7, M8 and M9 for power | held by signoff's routing check and `make check-floorplan` | bank-free, 4259055 |
+| Bench quality | (signoff) | patched bench: coverage 98.98% of lines, 98.62% of branches; mutants 28 of 30, 17 of 20 in control logic | bank-free, 4259055 |
+| Sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS, 29 passed; release 1.0 in the same run: SIGNOFF PASS, 28 passed | bank-free, 4259055 |
 
 The power ratios come from the testbench's idle, partial and workload runs
 on the final netlist with its extracted parasitics (`scripts/power_ratios.sh`,
@@ -77,34 +139,40 @@ section 9.
 
 ## Closed and open
 
-Closed on run input-gate: the port-register skew (22.7 ps against 44.45 ps,
-once 49.1 ps on `u_array.stage1_valid`), idle power (12.9% at SS, once
-20.0%), the die-area goal of the 2:1 outline, the engine's read from
-`u_snap1` and the bridge's wait after a configuration reset (bench run
-`test=rare`), the hand-off views with their check, and the scan chain order
-as a view. Nothing stands in `signoff/pending`.
+Closed in release 1.1 (run bank-free): the generation wrap, in which the
+engine could take a snapshot corrected by taps 256 generations old; the
+hold optimism of the views at the DDC (up to 23.1 ps at SS and 10.7 ps at FF
+in release 1.0), by an early Liberty view at each corner; and the two SRAM
+power estimates, whose factor of about two is the 3 mW for each SRAM that
+sign-off adds for IR analysis on top of the view's 12.66 mW
+(`doc/integration.rst`, section 9). Closed in release 1.0 (run input-gate):
+the port-register skew, idle power, the die-area goal, the bridge's wait
+after a configuration reset, the hand-off views and the scan chain order.
+Nothing stands in `signoff/pending`.
 
-Still open, as weaknesses listed in `doc/design_review.rst` and the
-integration notes rather than as failed checks:
+Still open, as weaknesses listed in `doc/design_review.rst`,
+`doc/verification.rst` and the integration notes rather than as failed
+checks:
 
-- each Liberty output has one clock-to-output arc, the latest, so hold at
-  the DDC is optimistic by up to 23.1 ps at SS and 10.7 ps at FF with the
-  views (finding C7);
-- after 256 tap generations the engine may take a snapshot taken under taps
-  256 generations old, a known limitation of the tag rule that the
-  specification states;
-- five mutants survive, reasoned and not proved to change no output
-  (`doc/verification.rst`);
-- the SRAM figures rest on its typical-only view, and sign-off's and the
-  bench's SRAM power estimates differ by a factor of about two;
+- five mutants survive, reasoned and not proved to change no output;
+- no mutant of the draw fell on the new free term, which only release
+  1.0's RTL under the patched bench stands in for, and the patched bench
+  checks the freeing of `u_snap1` only;
+- the branch in which the engine reads `u_snap1` is no longer reached and
+  stays in the coverage count;
+- the SRAM figures rest on its typical-only view, whose clock energy does
+  not follow the chip enable;
 - the view check times the block with the same OpenSTA as the views'
-  writer, so it cannot catch an error that both share;
+  writer, so it cannot catch an error that both share, and the doctored-view
+  test ran on release 1.0's layout;
 - the placement of four instances in a transceiver is derived from the pin
-  counts and the grid, and no parent layout was built.
+  counts and the grid, and no parent layout was built;
+- the release run of 1.1 with `--release` was not run.
 
 ## Hand-off views
 
-`make views` builds the hand-off views of the routed block into
+`make eco-views` builds the hand-off views of release 1.1 into
+`build/timc_eco/views/`, and `make views` those of release 1.0 into
 `build/timc/views/` (or `views/` of the folder given as `BUILD`), each with
 the build folder and commit that made it in its header:
 
@@ -112,40 +180,44 @@ the build folder and commit that made it in its header:
 |---|---|
 | `timc.gds` | layout, with each SRAM as an empty cell of its LEF's name |
 | `timc.lef` | abstract: outline, signal and supply pins, M1 to M7 blocked |
-| `timc_ss.lib`, `timc_ff.lib` | timing views at SS and FF, one corner a session |
+| `timc_ss.lib`, `timc_ff.lib` | late timing views at SS and FF for setup (`read_liberty -max`), one corner a session |
+| `timc_ss_early.lib`, `timc_ff_early.lib` | early timing views for hold (`read_liberty -min`), with the earliest clock-to-output |
 | `timc_ss.spef`, `timc_ff.spef` | parasitics for each Liberty view (one RC set) |
 | `timc.v` | final netlist |
 | `timc_func.sdc`, `timc_shift.sdc` | functional and scan shift constraints |
 | `timc_scan.txt` | scan chain order and lengths |
 
 `make check-views` holds the views to the final database, its parasitics and
-the interface specification's pin table, and `make signoff` runs it. The
-integration notes (`doc/integration.rst`) give the outline, pins, supplies,
-clocks, port budgets, resets, scan, power, the placement of four instances
-and what the views leave out.
+the interface specification's pin table, compares the early arcs with the
+earliest flat arrival, and times the block in a parent session from both
+views. `make signoff` runs it on both layouts. The integration notes
+(`doc/integration.rst`) give the outline, pins, supplies, clocks, port
+budgets, resets, scan, power, which view serves setup and which hold, the
+placement of four instances and what the views leave out.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs
-`signoff run signoff/timc.toml --only lock,design,bench,mutants,coverage`, the
-flow through global placement with its constraint and supply checks, the
-early sign-off run on the placed database, the floorplan check and the
-four-state check. From a clean checkout with an empty HOME, `.ci/run` took
-17 minutes at commit 2ae6356 and 26 minutes at commit 40e26b7, the second
-while the release run used the other seven cores. `make signoff` rebuilds everything to GDS, builds the
-views, runs the whole sign-off on that build folder and then the project's
-own checks on the final layout (`SIGNOFF_FLAGS=--record` writes
-`runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars).
-`make image` draws the pictures in `runs/`. Each stage saves a database under
-`build/timc/` (or the folder given as `BUILD`), and `make` redoes a stage only
-when the content of its scripts or sources has changed, not their dates.
+`signoff run signoff/timc.toml --only lock,design,bench,mutants,coverage`,
+the design and bench checks of the patched release 1.1 sources
+(`signoff/timc_eco.toml --only lock,design,bench`), the flow through global
+placement with its constraint and supply checks, the early sign-off run on
+the placed database, the floorplan check and the four-state check. From a
+clean checkout with an empty HOME, `.ci/run` took 1,244 s (21 min) at commit
+3b5822b, while run bank-free's build used cores 0 to 7. `make signoff`
+rebuilds release 1.0 to GDS, builds the ECO of release 1.1 on it, builds the
+views of both, signs off both configurations side by side and then runs the
+project's own checks on both layouts (`SIGNOFF_FLAGS=--record` writes
+`runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars). The
+mutants and coverage of the patched sources run there. `make image` draws
+the pictures in `runs/`. Each stage saves a database under `build/timc/` or
+`build/timc_eco/`, and `make` redoes a stage only when the content of its
+scripts or sources has changed, not their dates.
 
 The RTL was frozen at commit 7293884. Since then `rtl/timc_array.sv` changed
 twice, each for a report named in its commit message and in the run record
-of run input-gate: the input register's clock gate (commit b4eaf2a, for the
-power-ratio report) and the valid register on the same gate (commit 9681482,
-for sign-off's clock report). signoff's coverage check gave 98.98% of lines
-and 99.08% of branches on run input-gate.
+of run input-gate (commits b4eaf2a and 9681482). Release 1.1 changes the RTL
+only through `eco/rtl.patch`.
 
 The project needs these tools, installed on the build machine:
 
@@ -153,9 +225,9 @@ The project needs these tools, installed on the build machine:
 - OpenROAD-flow-scripts with the asap7 platform, OpenROAD and Yosys;
 - Verilator and Icarus Verilog;
 - KLayout (GDS and the layout pictures), and xvfb from Debian for the
-  OpenROAD pictures of `make image`.
-
-`.ci/run` installs the Debian packages that the checks call beside them.
+  OpenROAD pictures of `make image`;
+- `patch`, which `.ci/run` installs from Debian with the other packages
+  that the checks call.
 
 ## Own checks
 
@@ -171,12 +243,22 @@ once on a deliberately broken input and failed.
 | Vt mix | `scripts/vt_mix.sh NETLIST_OR_ODB` | at most 32% SLVT |
 | Power ratios | `scripts/power_ratios.sh NETLIST [SPEF]` | idle at most 15%, partial load at most 85% of full load |
 | Scan shift through every chain | `make scan-shift` | each `scan_out` repeats its `scan_in` after exactly the chain's length |
-| Hand-off views | `make check-views` | LEF against the database and the pin table; Liberty arcs within 2 ps or 2% of flat timing at SS and FF |
+| Hand-off views | `make check-views` | LEF against the database and the pin table; late and early Liberty arcs within 2 ps or 2% of flat timing at SS and FF; a parent's timing equal to the views' |
+| ECO clock wiring | `scripts/compare_wiring.py` (part of `make eco-layout`) | no clock net's wiring differs from release 1.0's |
 
-On run input-gate every one of them passed on the final layout: SCAN PASS
-(8 chains, 5,952 flops), XCHECK PASS, `check_floorplan: clean`, CHECK VIEWS
-PASS (1,389 LEF figures and 932 timing figures a corner, largest difference
-1.03 ps), VT PASS (1.62% SLVT), GATING PASS (99.01%) and POWER PASS.
+On the ECO's layout of run bank-free, `make signoff` ran the scan shift,
+four-state, floorplan and view checks: SCAN PASS (8 chains, 5,952 flops),
+XCHECK PASS on the patched RTL, `check_floorplan: clean` and CHECK VIEWS PASS
+(1,391 LEF figures, 1,752 timing figures and 1,248 parent figures a corner,
+largest difference 1.03 ps for late and early arcs alike). The Vt-mix,
+clock-gating and power-ratio checks ran afterwards on the same layout with
+`make eco-own-checks` at commit 653f6e1: VT PASS (1.62% SLVT), GATING PASS
+(99.01%) and POWER PASS (idle 12.9% and 9.3%, partial 72.5% and 71.1% of full load at SS and TT). `scripts/compare_wiring.py` gave WIRING PASS (0
+of 1,075 clock nets changed) and failed, as intended, on a DEF with one
+point of the `cfg_clk` wiring moved. On release 1.0's layout in the same run
+every own check passed: SCAN PASS, XCHECK PASS, `check_floorplan: clean`,
+CHECK VIEWS PASS, VT PASS, GATING PASS and POWER PASS (idle 12.9% and 9.3%,
+partial 72.5% and 71.1% of full load at SS and TT).
 
 ## Layout of the repository
 
