@@ -117,6 +117,7 @@ module timc_adapt #(
     .adapt_en           (adapt_en),
     .freeze             (freeze),
     .generation         (generation),
+    .swap_fire          (swap_fire),
     .engine_reading     (engine_reading),
     .engine_bank        (engine_bank),
     .engine_release     (engine_release),

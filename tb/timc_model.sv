@@ -258,11 +258,11 @@ package timc_model_pkg;
   // ===========================================================================
 
   // Full bit of a bank tagged `tag` that neither the capture unit nor the
-  // engine touches, at a generation. Such a bank stays full until a capture
-  // overwrites it, however stale it is.
+  // engine touches, at a generation. Such a bank goes stale at the first swap
+  // after its capture began and is freed at the second.
   function automatic bit kept_bank_full(int generation, int tag);
     /*verilator no_inline_task*/
-    return 1'b1;
+    return ((generation - tag + 256) % 256) < 2;
   endfunction
 
   // ===========================================================================

@@ -1018,7 +1018,7 @@
         test_engine();
       end
       "rare": begin
-        watchdog_ns = 120000.0;
+        watchdog_ns = 150000.0;
         test_rare();
       end
       default: begin
