@@ -155,7 +155,9 @@ Bit    Name             Kind    Set when
 
 BANK_STATUS holds, for bank b (0 or 1) at bit offset 8b: [0] full, [1]
 filling, [2] read by the engine; and in [23:16] the tag of bank 0 and in
-[31:24] the tag of bank 1. A tag is the generation at which the bank's last
+[31:24] the tag of bank 1. Bit 10, read by the engine for bank 1, is always 0,
+because the engine reads only ``u_snap0`` (section 3.6 of the timc
+specification). A tag is the generation at which the bank's last
 capture began, and it holds until the next capture begins. A bank whose full
 bit is set and whose tag differs from GENERATION is stale. It reads as full
 with its tag until the next swap, and its full bit clears at the ``clk`` edge

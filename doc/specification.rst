@@ -282,11 +282,23 @@ the bank's tag, because a stale bank is freed at the second swap after its
 capture began (section 3.2). The engine therefore never takes a snapshot
 corrected by taps other than the active ones, for any number of swaps.
 
-In adaptation the engine reads ``u_snap0`` only. ``u_snap1`` is filled during
-the passes on ``u_snap0`` and goes stale at the update's swap. It is freed at
-the next swap, unless the next passes have filled it again by then. No update
-uses it in normal operation. It is the second capture buffer, which keeps the
-latest snapshot readable under ``FREEZE``.
+The engine reads only ``u_snap0``, and it has no read path from ``u_snap1``.
+It waits for a bank only after the swap armed by its last shadow load has
+fired, and no swap can be armed while it waits, because the engine makes no
+load in that state and a ``COMMIT`` is refused while it is busy. The first
+capture that begins after that swap finds ``u_snap0`` empty or stale and takes
+it as the lower available bank, and the engine takes ``u_snap0`` as soon as it
+is full. ``u_snap1`` therefore never holds a full bank of the current
+generation while the engine waits. This is proved formally over the capture
+unit, the engine, the swap and generation logic and the control registers,
+from reset, in functional mode and for any inputs (``make proof-snap1``).
+
+``u_snap1`` is the second capture buffer. A capture goes to it only while the
+engine reads ``u_snap0`` or while ``u_snap0`` already holds the current
+generation, and that snapshot goes stale at the next swap. It is freed at the
+swap after that, unless a new capture has begun in it by then. The register
+port reads it (``BUF_DATA`` and ``BANK_STATUS``), which keeps the latest
+snapshot readable under ``FREEZE``.
 
 3.7 Sequence and block time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,13 +311,13 @@ State       Work
 idle        nothing; ``ADAPT_EN`` clear
 start       reference sums R[k], then a shadow load
 wait swap   waits until the armed swap has fired
-wait bank   waits for a full bank of the current generation
-passes      passes 0 to TAPS on the bank, which is marked as being read
+wait bank   waits for a full bank of the current generation, always ``u_snap0``
+passes      passes 0 to TAPS on ``u_snap0``, which is marked as being read
 update      master update and mean correction, then a shadow load
 ==========  ================================================================
 
-After the update's shadow load the engine releases its bank, which clears the
-bank's full bit, and returns to wait swap. Clearing ``ADAPT_EN`` takes the
+After the update's shadow load the engine releases ``u_snap0``, which clears
+its full bit, and returns to wait swap. Clearing ``ADAPT_EN`` takes the
 engine from wait swap or wait bank to idle at once, and from the passes or
 update to idle after the update's shadow load. ``ENGINE_BUSY`` is set in every
 state but idle.
@@ -404,8 +416,9 @@ listed below.
 ================  ==============  ==================================  ==================================
 Instance          Content         Written by                          Read by
 ================  ==============  ==================================  ==================================
-u_snap0, u_snap1  snapshots of y  capture, one word a cycle           engine, one word in 8 cycles;
+u_snap0           snapshots of y  capture, one word a cycle           engine, one word in 8 cycles;
                                                                       register port
+u_snap1           snapshots of y  capture, one word a cycle           register port
 u_error           e               engine, pass 0                      engine, pass 1; register port
 u_regressor       r               engine, pass 1                      engine, passes 2 to TAPS;
                                                                       register port

@@ -108,6 +108,9 @@ module timc_adapt #(
 
   assign bank_status = {bank_tags[15:8], bank_tags[7:0], 5'd0, bank_read[1], bank_filling[1], bank_full[1], 5'd0, bank_read[0], bank_filling[0], bank_full[0]};
 
+  // The engine reads u_snap0 only
+  assign engine_bank = 1'b0;
+
   timc_capture u_capture (
     .clk                (clk),
     .rst                (rst),
@@ -146,7 +149,6 @@ module timc_adapt #(
     .engine_timer           (engine_timer),
     .engine_busy            (engine_busy),
     .engine_reading         (engine_reading),
-    .engine_bank            (engine_bank),
     .engine_release         (engine_release),
     .block_done             (block_done),
     .adapt_cycles           (adapt_cycles),
@@ -197,7 +199,6 @@ module timc_adapt #(
     .capture_word           (capture_word),
     .stream_data            (stream_data),
     .snap_read              (snap_read),
-    .snap_bank              (engine_bank),
     .snap_word              (snap_word),
     .snap_lane              (snap_lane),
     .snap_lane_valid        (snap_lane_valid),

@@ -11,7 +11,6 @@ module timc_buffers (
   input  logic [7:0]   capture_word,
   input  logic [127:0] stream_data,
   input  logic         snap_read,
-  input  logic         snap_bank,
   input  logic [7:0]   snap_word,
   input  logic [2:0]   snap_lane,
   input  logic         snap_lane_valid,
@@ -85,8 +84,8 @@ module timc_buffers (
   assign capture_use[ERROR]     = 1'b0;
   assign capture_use[REGRESSOR] = 1'b0;
 
-  assign engine_use[SNAP0]      = snap_read & ~snap_bank;
-  assign engine_use[SNAP1]      = snap_read & snap_bank;
+  assign engine_use[SNAP0]      = snap_read;
+  assign engine_use[SNAP1]      = 1'b0;
   assign engine_use[ERROR]      = (buffer_read & ~buffer_read_regressor) | (buffer_write & ~buffer_write_regressor);
   assign engine_use[REGRESSOR]  = (buffer_read & buffer_read_regressor) | (buffer_write & buffer_write_regressor);
 
@@ -96,7 +95,7 @@ module timc_buffers (
   assign write_enable[REGRESSOR] = buffer_write & buffer_write_regressor;
 
   assign address[SNAP0]     = capture_use[SNAP0] ? capture_word : (engine_use[SNAP0] ? snap_word : buf_addr[7:0]);
-  assign address[SNAP1]     = capture_use[SNAP1] ? capture_word : (engine_use[SNAP1] ? snap_word : buf_addr[7:0]);
+  assign address[SNAP1]     = capture_use[SNAP1] ? capture_word : buf_addr[7:0];
   assign address[ERROR]     = write_enable[ERROR] ? buffer_write_word : (engine_use[ERROR] ? buffer_word : buf_addr[7:0]);
   assign address[REGRESSOR] = write_enable[REGRESSOR] ? buffer_write_word : (engine_use[REGRESSOR] ? buffer_word : buf_addr[7:0]);
 
@@ -241,7 +240,7 @@ module timc_buffers (
   );
 
   always_ff @(posedge snap_word_clk) begin
-    snap_register <= snap_bank ? sram_rdata[128*SNAP1 +: 128] : sram_rdata[128*SNAP0 +: 128];
+    snap_register <= sram_rdata[128*SNAP0 +: 128];
   end
 
   timc_clock_gate u_buffer_word_gate (

@@ -16,7 +16,6 @@ module timc_engine #(
   input  logic [15:0] engine_timer,
   output logic        engine_busy,
   output logic        engine_reading,
-  output logic        engine_bank,
   output logic        engine_release,
   output logic        block_done,
   output logic [15:0] adapt_cycles,
@@ -234,6 +233,9 @@ module timc_engine #(
   // Bank in use
   // ===========================================================================
 
+  // Only u_snap0 is read. No swap can be armed while the engine waits for a
+  // bank, and the first capture after a swap takes u_snap0 because it is then
+  // empty or stale. u_snap1 is therefore never ready in that state.
   timc_clock_gate u_bank_gate (
     .clk         (clk),
     .enable      (rst | take | engine_release),
@@ -244,10 +246,8 @@ module timc_engine #(
   always_ff @(posedge bank_clk) begin
     if (rst) begin
       engine_reading <= 1'b0;
-      engine_bank    <= 1'b0;
     end else if (take) begin
       engine_reading <= 1'b1;
-      engine_bank    <= ~bank_ready[0];
     end else begin
       engine_reading <= 1'b0;
     end
