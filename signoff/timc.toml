@@ -96,3 +96,13 @@ reason = "the request is held from before the request level toggles, and the sam
 scheme = "qualified"
 from   = ["u_bridge.u_clk_side.response_data"]
 reason = "the response is held from before the acknowledge level toggles, and the configuration side loads it once the synchronized acknowledge level arrives"
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+
+# With the free term stuck at 0 a stale bank stays full, and run rare reads
+# it full in BANK_STATUS after the swap that must free it
+[[fault]]
+patch = "tests/faults/free_stuck.patch"
+fails = "bench:run/test=rare,seed=6"
