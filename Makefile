@@ -12,9 +12,10 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/timc/base
 ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/timc/base
 LOGS         := $(BUILD)/logs
 
-# Every tool runs on the same eight cores, so runs repeat.
-THREADS      := 8
-CPUS         := 0-7
+# Every flow stage runs with the same fourteen threads on the same cores, so
+# runs repeat.
+THREADS      := 14
+CPUS         := 0-13
 PINNED       := taskset -c $(CPUS)
 OPENROAD     := $(PINNED) openroad -exit -no_init -threads $(THREADS)
 
@@ -34,6 +35,7 @@ ORFS         := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
 
 export TIMC_ROOT    := $(CURDIR)
 export TIMC_BUILD   := $(CURDIR)/$(BUILD)
+export TIMC_THREADS := $(THREADS)
 export PLATFORM_DIR
 
 # ==============================================================================
@@ -239,34 +241,29 @@ check-views: views
 # Sign-off
 # ==============================================================================
 
-# The whole sign-off run on this build folder, then the project's own checks
-# on the final netlist and database. Every part runs, and the target fails if
-# any of them failed. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# The whole sign-off run on this build folder, with the project's own checks
+# on the final netlist and database and the proofs beside it. Every part
+# runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record
+# writes runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_OUT   ?= build/signoff/$(notdir $(BUILD))
-ECO_SIGNOFF_OUT ?= build/signoff/$(notdir $(ECO_BUILD))
 SIGNOFF_FLAGS ?=
 
-# The two configurations run side by side, release 1.0 on the first eight
-# cores and the ECO on the other seven, each with its own checks after it,
-# and the proofs of the surviving mutants after the ECO's.
-# The ECO's stages are built on its cores while release 1.0 is signed off.
-ECO_CPUS      ?= 8-14
+# signoff runs on eight cores, and the own checks and proofs on the other
+# seven.
+SIGNOFF_CPUS  ?= 0-7
+CHECK_CPUS    ?= 8-14
 
 signoff: $(BUILD)/6_final.gds $(BUILD)/1_synth.v views
+	( taskset -c $(SIGNOFF_CPUS) signoff run signoff/timc.toml -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) ) \
+	  > $(LOGS)/signoff_run.log 2>&1 & run=$$!; \
 	( status=0; \
-	  $(PINNED) signoff run signoff/timc.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory -k own-checks || status=1; \
-	  exit $$status ) > $(LOGS)/signoff_release.log 2>&1 & release=$$!; \
-	( $(MAKE) --no-print-directory eco-views CPUS=$(ECO_CPUS) || exit 1; \
-	  status=0; \
-	  taskset -c $(ECO_CPUS) signoff run signoff/timc_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory -k eco-own-checks CPUS=$(ECO_CPUS) || status=1; \
-	  $(MAKE) --no-print-directory proofs CPUS=$(ECO_CPUS) || status=1; \
-	  exit $$status ) > $(LOGS)/signoff_eco.log 2>&1 & eco=$$!; \
+	  $(MAKE) --no-print-directory -k own-checks CPUS=$(CHECK_CPUS) THREADS=7 || status=1; \
+	  $(MAKE) --no-print-directory proofs CPUS=$(CHECK_CPUS) THREADS=7 || status=1; \
+	  exit $$status ) > $(LOGS)/signoff_checks.log 2>&1 & checks=$$!; \
 	status=0; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	cat $(LOGS)/signoff_release.log $(LOGS)/signoff_eco.log; \
+	wait $$run || status=1; \
+	wait $$checks || status=1; \
+	cat $(LOGS)/signoff_run.log $(LOGS)/signoff_checks.log; \
 	exit $$status
 
 # The targets that signoff does not measure, on the final layout
@@ -332,118 +329,6 @@ clean-flow:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/klayout.lyt $(BUILD)/scan_chains.txt $(BUILD)/views $(BUILD)/views_func_*.sdc
 
 # ==============================================================================
-# Release 1.1: functional ECO on the released layout
-# ==============================================================================
-
-# The patches in eco/ apply to a copy of the sources, so that rtl/ and tb/
-# stay those of release 1.0 and the targets above rebuild its layout.
-ECO_BUILD    ?= build/timc_eco
-ECO_SRC      := $(ECO_BUILD)/src
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES  := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh sim/*.sv))
-
-.PHONY: eco-src
-
-eco-src: $(ECO_SRC)/design.json
-
-$(ECO_SRC)/design.json: $(call stamp,$(ECO_PATCHES) $(ECO_SOURCES) design.json scripts/eco_design.py)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb sim $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --batch < $$patch || exit 1; \
-	done
-	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.new
-	mv $@.new $@
-
-# The released synthesized netlist with the same edit, for equivalence
-ECO_ENV      := TIMC_ECO_BUILD=$(CURDIR)/$(ECO_BUILD)
-ECO_EDIT     := flow/eco_edit.tcl
-
-.PHONY: eco-synth eco-layout eco-views eco-own-checks
-
-eco-synth: $(ECO_BUILD)/1_synth.v
-
-$(ECO_BUILD)/1_synth.v: $(BUILD)/1_synth.v $(call stamp,flow/eco_synth.tcl $(ECO_EDIT))
-	mkdir -p $(ECO_BUILD)/logs
-	$(ECO_ENV) $(OPENROAD) flow/eco_synth.tcl 2>&1 | tee $(ECO_BUILD)/logs/1_synth.log
-
-# The edit on the released routed block, the routing of the changed nets in
-# a session of its own, then the release's own final stage
-$(ECO_BUILD)/5_3_eco_placed.def: $(BUILD)/6_final.odb $(call stamp,flow/eco_free.tcl $(ECO_EDIT) flow/setup.tcl flow/rvt.tcl $(TIMING))
-	mkdir -p $(ECO_BUILD)/logs
-	$(ECO_ENV) $(OPENROAD) flow/eco_free.tcl 2>&1 | tee $(ECO_BUILD)/logs/5_3_eco.log
-
-$(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/5_3_eco_placed.def $(call stamp,flow/eco_reroute.tcl flow/eco_route.tcl flow/eco_window.tcl)
-	$(ECO_ENV) TIMC_CPUS=$(CPUS) tclsh flow/eco_reroute.tcl 2>&1 | tee $(ECO_BUILD)/logs/5_3_eco_reroute.log
-
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_3_eco.odb $(call stamp,flow/final.tcl flow/rvt.tcl $(TIMING))
-	TIMC_BUILD=$(CURDIR)/$(ECO_BUILD) $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
-
-$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb
-
-# Scan chains and floorplan are those of the release
-$(ECO_BUILD)/scan_chains.txt: $(BUILD)/scan_chains.txt
-	mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_BUILD)/2_1_floorplan.odb $(ECO_BUILD)/3_2_scan_stitch.odb: $(ECO_BUILD)/%: $(BUILD)/%
-	mkdir -p $(@D)
-	ln -sf $(CURDIR)/$< $@
-
-# Every wire against the release's, which fails where a clock net changed
-$(ECO_BUILD)/wiring.txt: $(ECO_BUILD)/6_final.def $(BUILD)/6_final.def $(call stamp,scripts/compare_wiring.py)
-	python3 scripts/compare_wiring.py $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def > $@.new || { tail -n 5 $@.new; exit 1; }
-	mv $@.new $@
-	tail -n 2 $@
-
-# GDS, views and own checks come from the release's rules on the ECO's
-# build folder. Its stage databases are taken as they are.
-ECO_MAKE     := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) \
-                DESIGN_JSON=$(ECO_SRC)/design.json \
-                -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/2_1_floorplan.odb \
-                -o $(ECO_BUILD)/3_2_scan_stitch.odb
-
-eco-layout: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/wiring.txt \
-            $(ECO_BUILD)/2_1_floorplan.odb $(ECO_BUILD)/3_2_scan_stitch.odb eco-src
-	$(ECO_MAKE) $(ECO_BUILD)/6_final.gds
-
-eco-views: eco-layout
-	$(ECO_MAKE) views
-
-# Pictures of the ECO's layout, and of its window with the six added cells
-# and the nets that were routed again
-.PHONY: eco-image
-
-eco-image: runs/timc_eco_routed.png runs/timc_eco_floorplan.png runs/timc_eco_window.png
-
-runs/timc_eco_routed.png: $(ECO_BUILD)/6_final.odb flow/save_image.tcl
-	TIMC_BUILD=$(CURDIR)/$(ECO_BUILD) TIMC_IMAGE_DB=6_final.odb TIMC_IMAGE=timc_eco_routed.png \
-	  $(GUI) flow/save_image.tcl
-
-runs/timc_eco_floorplan.png: $(ECO_BUILD)/6_final.odb flow/floorplan_picture.tcl scripts/floorplan_picture.py
-	PICTURE_DB=$(ECO_BUILD)/6_final.odb PICTURE_CELLS=$(ECO_BUILD)/floorplan_cells.txt \
-	  $(OPENROAD) flow/floorplan_picture.tcl 2>&1 | tee $(ECO_BUILD)/logs/floorplan_picture.log
-	$(PINNED) klayout -zz -rd cells=$(ECO_BUILD)/floorplan_cells.txt -rd picture=$@ \
-	  -r scripts/floorplan_picture.py 2>&1 | tee -a $(ECO_BUILD)/logs/floorplan_picture.log
-
-runs/timc_eco_window.png: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/wiring.txt flow/eco_picture.tcl
-	$(ECO_ENV) TIMC_IMAGE=timc_eco_window.png $(GUI) flow/eco_picture.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_picture.log
-
-# Without prerequisites, so that it can run beside the release's own checks
-# once eco-views has built the layout
-# The checks are named one by one, because the -o flags of ECO_MAKE do not
-# reach the make that own-checks starts for the targets, which then tried to
-# remake the ECO's stages.
-eco-own-checks:
-	$(ECO_MAKE) -k scan-shift xcheck check-floorplan check-views vt-mix clock-gating power-ratios \
-	  EARLY_DB=$(ECO_BUILD)/6_final.odb \
-	  TARGET_NETLIST=$(ECO_BUILD)/6_final.v TARGET_SPEF=$(ECO_BUILD)/6_final.spef \
-	  TARGET_DB=$(ECO_BUILD)/6_final.odb \
-	  SCAN_OUT=build/scan_eco XCHECK_OUT=build/xcheck_eco POWER_OUT=build/targets_eco/power \
-	  VT_OUT=build/targets_eco/vt GATING_OUT=build/targets_eco/gating
-
-# ==============================================================================
 # Own checks of the targets that signoff does not measure
 # ==============================================================================
 
@@ -451,7 +336,7 @@ TARGET_NETLIST ?= $(BUILD)/1_synth.v
 TARGET_SPEF    ?=
 TARGET_DB      ?= $(TARGET_NETLIST)
 
-.PHONY: xcheck vt-mix clock-gating power-ratios targets bench eco-bench ci ci-parts
+.PHONY: xcheck vt-mix clock-gating power-ratios targets bench ci ci-parts
 
 xcheck:
 	scripts/xcheck.sh
@@ -493,8 +378,9 @@ include $(wildcard formal/*.mk)
 .PHONY: proofs
 
 proofs:
-	$(MAKE) --no-print-directory -k proof-booth proof-engine \
-	  BOOTH_CPUS=$(CPUS) ENGINE_CPUS=$(CPUS) 2>&1 | tee $(LOGS)/proofs.log; \
+	mkdir -p $(LOGS)
+	$(MAKE) --no-print-directory -k proof-booth proof-engine proof-snap1 \
+	  BOOTH_CPUS=$(CPUS) ENGINE_CPUS=$(CPUS) SNAP1_CPUS=$(CPUS) 2>&1 | tee $(LOGS)/proofs.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # ==============================================================================
@@ -507,13 +393,9 @@ proofs:
 bench:
 	signoff run signoff/timc.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci
 
-# The ECO's patched sources, whose mutants and coverage run in make signoff
-eco-bench: eco-src
-	signoff run signoff/timc_eco.toml -D eco=$(ECO_BUILD) --only lock,design,bench -j 4 --out build/signoff/ci_eco
-
 # The bench checks and the flow run side by side, which keeps CI near twenty
 # minutes. Each part's output is kept together.
 ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-parts
 
-ci-parts: bench eco-bench ci-flow early xcheck
+ci-parts: bench ci-flow early xcheck

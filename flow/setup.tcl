@@ -6,7 +6,7 @@ set platform  $::env(PLATFORM_DIR)
 set root      $::env(TIMC_ROOT)
 set build     $::env(TIMC_BUILD)
 
-set_thread_count 8
+set_thread_count $::env(TIMC_THREADS)
 
 # ==============================================================================
 # Corners
