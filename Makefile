@@ -352,6 +352,20 @@ power-ratios: $(TARGET_NETLIST)
 
 targets: vt-mix clock-gating power-ratios
 
+# Standard-cell power by unit and group: on the placed database after the
+# clock tree, with its own bench dumps, and on the final layout with the dumps
+# of the power ratio check
+.PHONY: power-breakdown power-breakdown-routed
+
+BREAKDOWN_OUT ?= build/breakdown
+
+power-breakdown: $(BUILD)/4_2_cts_repair.odb
+	$(PINNED) scripts/power_breakdown.sh --db $(BUILD)/4_2_cts_repair.odb --out $(BREAKDOWN_OUT)/placed
+
+power-breakdown-routed: $(BUILD)/6_final.v $(BUILD)/6_final.spef
+	$(PINNED) scripts/power_breakdown.sh --netlist $(BUILD)/6_final.v --spef $(BUILD)/6_final.spef \
+	  --activity $(or $(POWER_OUT),build/targets/power) --out $(BREAKDOWN_OUT)/routed
+
 # ==============================================================================
 # Scan shift
 # ==============================================================================
