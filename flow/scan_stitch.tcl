@@ -94,9 +94,29 @@ foreach inst $flops {
 # Chain order
 # ==============================================================================
 
-# Units are taken in vertical strips of equal count, and within a strip row
-# band by row band from south to north, alternating direction, so that each
-# chain is one short serpentine.
+# The clock gate whose subtree clocks a flop, or the port of an ungated flop
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return "port [$bterm getName]"
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      return "gate [$driver getName]"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# A scan path between the subtrees of two clock gates sees their skew, which
+# cost about 2,700 hold buffers that toggle with functional data. The flops
+# are therefore grouped by clock gate, the groups are taken in vertical strips
+# of equal count, south to north and back, and each group is stitched as one
+# serpentine, so that a chain leaves a subtree only between groups.
 set band_height 2.7
 
 proc serpentine {units band_height} {
@@ -113,6 +133,49 @@ proc serpentine {units band_height} {
   return $ordered
 }
 
+proc gate_order {units band_height strips} {
+  set groups [dict create]
+  foreach unit $units {
+    dict lappend groups [clock_gate [lindex [lindex $unit 3] 0]] $unit
+  }
+
+  set placed {}
+  dict for {gate members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach unit $members {
+      set x [expr {$x + [lindex $unit 1]}]
+      set y [expr {$y + [lindex $unit 2]}]
+    }
+    set count [llength $members]
+    lappend placed [list [expr {$x / $count}] [expr {$y / $count}] $count $gate $members]
+  }
+
+  set total [llength $units]
+  set strip_size [expr {$total / double($strips)}]
+  set before 0
+  set in_strip {}
+  foreach group [lsort -real -index 0 $placed] {
+    set middle [expr {$before + [lindex $group 2] / 2.0}]
+    set strip [expr {min($strips - 1, int($middle / $strip_size))}]
+    dict lappend in_strip $strip $group
+    incr before [lindex $group 2]
+  }
+
+  set ordered {}
+  set gates 0
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    if {![dict exists $in_strip $strip]} continue
+    set strip_groups [lsort -real -index 1 [dict get $in_strip $strip]]
+    if {$strip % 2} { set strip_groups [lreverse $strip_groups] }
+    foreach group $strip_groups {
+      lappend ordered {*}[serpentine [lindex $group 4] $band_height]
+      incr gates
+    }
+  }
+  return [list $gates $ordered]
+}
+
 set sample_units {}
 set config_units {}
 foreach unit $units {
@@ -124,16 +187,18 @@ foreach unit $units {
 }
 
 # Chains 0 to 6 hold the sample clock's flops and chain 7 the configuration
-# clock's, so no chain changes clock and none needs a lockup latch.
+# clock's, so no chain changes clock and none needs a lockup latch. The
+# sample clock's order is cut into seven chains of equal length.
 set sample_chains 7
-set sample_units [lsort -real -index 1 $sample_units]
-set strip_size [expr {int(ceil([llength $sample_units] / double($sample_chains)))}]
+lassign [gate_order $sample_units $band_height $sample_chains] sample_gates sample_order
+set chain_size [expr {int(ceil([llength $sample_order] / double($sample_chains)))}]
 set chains {}
 for {set chain 0} {$chain < $sample_chains} {incr chain} {
-  set strip [lrange $sample_units [expr {$chain * $strip_size}] [expr {($chain + 1) * $strip_size - 1}]]
-  lappend chains [serpentine $strip $band_height]
+  lappend chains [lrange $sample_order [expr {$chain * $chain_size}] [expr {($chain + 1) * $chain_size - 1}]]
 }
-lappend chains [serpentine $config_units $band_height]
+lassign [gate_order $config_units $band_height 1] config_gates config_order
+lappend chains $config_order
+puts "timc scan: $sample_gates clock groups on clk, $config_gates on cfg_clk"
 
 # ==============================================================================
 # Stitching
@@ -185,12 +250,17 @@ set chain 0
 foreach order $chains {
   set previous [port_net $block "scan_in\[$chain\]"]
   set length 0
+  set crossings 0
+  set last_gate ""
   foreach unit $order {
     foreach inst [lindex $unit 3] {
       [$inst findITerm SI] connect $previous
       set previous [output_net $block $inst]
       puts $report "$chain $length [$inst getName]"
       incr length
+      set gate [clock_gate $inst]
+      if {$last_gate ne "" && $gate ne $last_gate} { incr crossings }
+      set last_gate $gate
     }
   }
 
@@ -200,7 +270,7 @@ foreach order $chains {
   if {$old ne "NULL"} { remove_dead_drivers $old }
   $out connect $previous
 
-  puts "timc scan chain $chain: $length flops"
+  puts "timc scan chain $chain: $length flops, $crossings paths between clock groups"
   incr chain
 }
 close $report
