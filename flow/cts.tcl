@@ -40,9 +40,17 @@ repair_clock_inverters
 # few ungated flops (the input registers among them) in clusters of 50 um,
 # whose leaf wires reached 128 ps of slew at the slow corner. Both cluster
 # sizes are bounded here, so that the leaves stay within the slew limit.
+#
+# The tree is built of BUFx4 and BUFx8 only, with BUFx4 at the roots and
+# leaves. With BUFx12 roots and branches, 737 BUFx12 below the clock gates
+# drew 2.3 mW at full load and TT, the largest share of the tree's 3.5 mW,
+# for subtrees of a few dozen flops each. The tree builder's dummy loads,
+# which balance the leaves' capacitance and toggle with them, are left out.
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx4_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_buffer BUFx4_ASAP7_75t_L \
+  -dont_use_dummy_load \
   -sink_clustering_enable \
   -sink_clustering_size 12 \
   -sink_clustering_max_diameter 20 \
