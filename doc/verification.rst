@@ -5,6 +5,10 @@ timc verification
 1. Testbench
 ------------
 
+Release 2.0 of timc is release 1.1's RTL with the engine's snapshot bank
+select tied to ``u_snap0`` (section 6.4). It is verified with release 1.1's
+testbench, which release 2.0 leaves unchanged (section 5).
+
 The top-level testbench (``tb/timc_tb.sv``) drives timc through its ports
 only, from the specification, and compares every output vector with a
 bit-exact reference model (``tb/timc_model.sv``). The model covers the
@@ -16,9 +20,9 @@ model against about 40 hand-worked cases. The engine is checked through the
 register port: after each update the bench reads back the snapshot, error and
 regressor buffers, the accumulators, the masters and the shadow taps.
 
-The runs are listed below, with the review findings that each covers. The
-last measurement (Verilator, commit ee0905b) gave BENCH PASS in every run,
-10.8 s for all of them together.
+The runs are listed below, with the review findings that each covers. On the
+release 2.0 RTL, ``signoff run signoff/timc.toml --only lock,design,bench``
+passed, with 16 of 16 bench items. The run times are given in section 5.
 
 ==============  ==============================================================  ===============
 Run             Content                                                         Findings
@@ -41,29 +45,46 @@ regs            reset values, read and write, W1C, irq, back-to-back requests,
 resets (3)      each reset alone and both together at their minimum lengths,    R6, R7, L1
                 in each cycle of a transfer, mid-traffic, from random starts,
                 an access right after each reset, a cut-off buffer read
-rare            an update from ``u_snap1`` after the tap generation has
-                wrapped, checked against the model, ``u_snap0`` kept stale
-                across swaps in the three ways of section 5, and a
-                configuration reset that ends while ``clk`` is stopped with
-                the acknowledge high, followed by a write and its read-back
+rare            a stale ``u_snap1`` at the generation wrap, after which the
+                engine must take a fresh block in ``u_snap0``, ``u_snap1``
+                kept under ``FREEZE``, ``u_snap0`` kept stale across swaps in
+                the three ways of section 5, and a configuration reset that
+                ends while ``clk`` is stopped with the acknowledge high,
+                followed by a write and its read-back
 ==============  ==============================================================  ===============
 
 2. Sign-off's checks of the testbench
 -------------------------------------
 
-The mutant check of signoff caught 28 of 30 mutants drawn over all modules
-and 17 of 20 in control logic (run input-gate; the same counts as at commit
-ee0905b and in run record-1.1). The five survivors are two Booth digits that become a negative zero, a sweep
-counter restart at every state change, a pass-end term without its
-``passing`` condition, and an orphan flag of the bridge held one cycle longer.
-Section 6 proves the first four equal to the RTL in functional mode and shows
-that the fifth moves ``reg_ack`` in a case whose timing the specification does
-not fix, so it stays a survivor. signoff still counts all five, because its
-own equivalence attempt stops after about a minute and reads no outside
-proof.
-signoff's coverage check gave 98.98% of lines and 99.08% of branches (run
-input-gate), and 99.59% and 99.54% in run record-1.1 with the new parts of
-run rare (section 5). CI has run it since the RTL freeze.
+The results of signoff's mutant and coverage checks on the release 2.0 RTL
+and in the two earlier runs of record are listed below. CI runs both checks.
+
+=======================  ==============  ====================  ====================
+Figure                   input-gate,     record-1.1,           release 2.0
+                         release 1.0     release 1.1           RTL
+=======================  ==============  ====================  ====================
+testbench                release 1.0     release 1.1           release 1.1
+mutants caught           28 of 30        28 of 30              28 of 30 (93.3%)
+control mutants caught   17 of 20        17 of 20              17 of 20 (85%)
+line coverage            98.98%          99.59% (489 of 491)   99.591% (487 of 489)
+branch coverage          99.08%          99.08% (216 of 218)   99.533% (213 of 214)
+=======================  ==============  ====================  ====================
+
+The same five mutants survive in all three, with the same numbers and on the
+same lines: two Booth digits that become a negative zero, a sweep counter
+restart at every state change, a pass-end term without its ``passing``
+condition, and an orphan flag of the bridge held one cycle longer. Section 6
+proves the first four equal to the RTL in functional mode and shows that the
+fifth moves ``reg_ack`` in a case whose timing the specification does not
+fix, so it stays a survivor. signoff still counts all five, because its own
+equivalence attempt stops after about a minute and reads no outside proof.
+
+On the release 2.0 RTL the only code that the testbench misses is the
+engine's ``default:`` case (``timc_engine.sv``, lines 206 to 207). Release
+1.1 also left unreached the branch of ``timc_buffers`` in which the engine
+read ``u_snap1``, because under its bank rule the engine never takes
+``u_snap1``. That branch was removed with the tie (section 6.4), so it no
+longer stands in the count.
 
 On the final netlist of run input-gate, signoff's gatesim check passed
 (every bench run on the synthesized and the final netlist, from random starts
@@ -71,7 +92,9 @@ and from all ones, 24 items), equiv proved the final netlist equal to the
 synthesized one, and rtl matched it to the RTL with 18,707 of 18,715 compare
 points proved. The other 8, the top carry bits of the rows' product
 sums, rest on signoff's 20,000 random cycles. All three compare with
-``scan_en`` held at 0.
+``scan_en`` held at 0. In run record-1.1 the gate-level checks of release 1.0
+and release 1.1 passed, with every run on the synthesized and the final
+netlist.
 
 3. Own checks
 -------------
@@ -86,17 +109,25 @@ control registers' clock gate lost the reset enable.
 The floorplan check, the clock-gating and Vt-mix scripts and the power script
 each failed on a doctored input and when their input was missing.
 
-The scan shift simulation (``scripts/scan_shift.sh``) reads the final netlist
-and the chain list that the stitcher writes, and checks that the eight chains
-hold every scan flop, each on one clock. It predicts each chain's output
-polarity from its length and the inverters on its path, then shifts a random
-sequence through all chains at once with ``scan_en`` high while the
-functional inputs toggle, and requires each ``scan_out`` to repeat its
-``scan_in`` after exactly the chain's length. On the final netlist of run
-input-gate all eight chains (5,952 flops) passed in 99 s with Verilator; an
-earlier routed four-tap netlist also passed with Icarus, in 206 s. It failed on a copy with two scan inputs of chain 3 swapped (the
-output came after 441 shifts against 841 flops) and on one with a cut chain
+The scan shift simulation (``make scan-shift``, ``scripts/scan_shift.sh``)
+reads the final netlist and the chain list that the stitcher writes
+(``scan_chains.txt``), and checks that the eight chains hold every scan flop,
+each on one clock. It predicts each chain's output polarity from its length
+and the inverters on its path, then shifts a random sequence through all
+chains at once with ``scan_en`` high while the functional inputs toggle, and
+requires each ``scan_out`` to repeat its ``scan_in`` after exactly the chain's
+length. On the final netlist of run input-gate all eight chains (5,952 flops)
+passed in 99 s with Verilator, and an earlier routed four-tap netlist also
+passed with Icarus, in 206 s. On a netlist of the earlier stitching it failed
+on a copy with two scan inputs of chain 3 swapped (the output came after 441
+shifts against 841 flops) and on one with a cut chain
 (``tests/scan/break_chain.sh``).
+
+The chains of release 2.0 are stitched per clock gate. Each gate's flops form
+one serpentine, and the gate groups follow each other in vertical strips, so
+the chain lengths and order differ from those of release 1.1. The check takes
+both from the chain list. Its result on the release 2.0 layout will be given
+in the run record of the release build.
 
 4. Not covered
 --------------
@@ -107,15 +138,17 @@ an unknown value. Shift timing is left to signoff's shift mode. The buffer
 read-back is
 sampled (up to 24 of 256 words a buffer).
 
-In release 1.0 the engine takes ``u_snap1`` only while ``u_snap0`` holds no
-block of the current generation and ``u_snap1`` does. Every update moves the
-generation on before the engine waits again, so this happens only when the
-8-bit generation has come round to the tag of ``u_snap1``, 256 swaps after it
-was filled. Run rare of the release 1.0 testbench reaches it with 254 commits,
-and the snapshot that the engine then uses is 256 generations old. Release 1.1
-frees a stale bank at the second swap after its capture began, so that case
-is gone (section 5). What the stale-bank parts of run rare still leave out is
-listed at the end of section 5.
+Release 1.0 kept a stale bank full until a capture overwrote it. Its engine
+took ``u_snap1`` only while ``u_snap0`` held no block of the current
+generation and ``u_snap1`` did. Every update moves the generation on before
+the engine waits again, so this happened only when the 8-bit generation had
+come round to the tag of ``u_snap1``, 256 swaps after it was filled. Run rare
+of release 1.0's testbench reached that case with 254 commits, and the
+snapshot that the engine then used was 256 generations old. Since release 1.1
+the capture unit frees a stale bank at the second swap after its capture
+began, and in release 2.0 the engine reads ``u_snap0`` only (section 6.4).
+What the stale-bank parts of run rare leave out is listed at the end of
+section 5.
 
 The bridge's wait after a configuration reset holds only if the ``clk`` side's
 acknowledge is still high when the reset releases. The reset clears the
@@ -129,12 +162,12 @@ while ``cfg_clk`` runs.
 5. Testbench of release 1.1
 ---------------------------
 
-Release 1.1 changes the bank rule of the capture unit as an ECO. Its RTL and
-testbench changes are the patches in ``eco/``, which ``make eco-src`` applies
-to a copy of ``rtl/`` and ``tb/``. The released testbench stays in ``tb/`` and
-still passes on the released RTL. The patched testbench keeps the twelve runs
-and changes run rare. Its parts are listed below in the order in which they
-run.
+The testbench in ``tb/`` is release 1.1's, and release 2.0 leaves it
+unchanged. Release 1.1 changed the bank rule of the capture unit, which frees
+a stale bank at the second swap after its capture began (timc specification,
+section 3.2). Against release 1.0's testbench, release 1.1's keeps the twelve
+runs and changes run rare. The stale-bank parts of run rare are listed below
+in the order in which they run.
 
 ==================  ==============================================================
 Part of run rare    Requirement
@@ -176,25 +209,27 @@ The model gives the state of a kept bank from the generation at each read, so
 a read of the full bit is judged against the swap at which it was sampled.
 Every ``BANK_STATUS`` read around a swap is judged in this way, and the three
 ``u_snap0`` parts read ``BANK_STATUS`` and ``GENERATION`` in turn until the
-generation has moved on, then ``BANK_STATUS`` once more. The released
-testbench runs the same three parts after its generation wrap, with a model
-that keeps a stale bank full until a capture overwrites it, so there
-``u_snap0`` must still be full after the swap at which release 1.1 frees it.
-The patched testbench differs from it only in that rule, in the two
+generation has moved on, then ``BANK_STATUS`` once more. Release 1.0's
+testbench, which stays at release 1.1's commit, runs the same three parts
+after its generation wrap, with a model that keeps a stale bank full until a
+capture overwrites it, so there ``u_snap0`` must still be full after the swap
+at which release 1.1 frees it.
+Release 1.1's testbench differs from it only in that rule, in the two
 ``u_snap1`` parts and in the watchdog of run rare (150 us against 120 us).
 
-The times below come from the bench check of signoff, with ``signoff run
-signoff/timc.toml --only design,bench -j 4`` for the released testbench and
-``signoff run signoff/timc_eco.toml -D eco=build/timc_eco --only design,bench
--j 4`` for the patched one, each run three times before and three times after
-the ``u_snap0`` parts were added. Every run gave BENCH PASS. The twelve runs'
+The times below were taken during release 1.1 with the bench check of
+signoff (design and bench, four jobs) on both of its configurations, release
+1.0's testbench on release 1.0's RTL and release 1.1's testbench on release
+1.1's RTL. Each was run three times before and three times after the
+``u_snap0`` parts were added, and every run gave BENCH PASS. The twelve runs'
 Verilator times are summed from their logs. They were taken on four cores of
 a loaded machine and vary by more than the change, so run rare alone was also
 timed with the command of its log, pinned to one core, and the least of five
 tries is given.
 
 =================================  ==============  ==============  ==============  ==============
-Figure                             Released,       Released,       Patched,        Patched,
+Figure                             Release 1.0     Release 1.0     Release 1.1     Release 1.1
+                                   testbench,      testbench,      testbench,      testbench,
                                    before          after           before          after
 =================================  ==============  ==============  ==============  ==============
 run rare, simulated time           85 us           104 us          100 us          120 us
@@ -202,17 +237,14 @@ run rare, least of five            1.67 s          2.11 s          1.91 s       
 twelve runs, three signoff runs    16.2 to 19.9 s  17.1 to 18.1 s  16.2 to 21.3 s  17.0 to 20.9 s
 =================================  ==============  ==============  ==============  ==============
 
-On the release 1.0 RTL with the patched testbench, run rare fails at the first
+On release 1.0's RTL, release 1.1's testbench fails run rare at the first
 commit's swap (``u_snap1`` still full). Copies of the testbench with the
 earlier parts removed showed the wrap check failing (``BANK_STATUS`` after the
 commits, and the engine reading ``u_snap1``) and the ``FREEZE`` check failing
 at the next commit's swap. Copies whose run rare holds one ``u_snap0`` part
-alone were run in the same way against release 1.0's ``rtl/``, with
-``signoff run signoff/timc_eco.toml -D eco=DIR --only design,bench -j 4``,
-where ``DIR/src`` holds release 1.0's ``rtl/`` and ``sim/``, the copy of the
-patched ``tb/``, and the ``design.json`` that ``scripts/eco_design.py`` writes
-for them. Each part failed at the swap that frees ``u_snap0`` in release 1.1,
-as listed below.
+alone were also run against release 1.0's RTL, with signoff's design and bench
+checks at release 1.1's commit. Each part failed at the swap that frees
+``u_snap0`` in release 1.1, as listed below.
 
 ==================  ==============================================================
 Part alone          First failure of run rare on the release 1.0 RTL
@@ -228,25 +260,22 @@ u_snap0 FREEZE      the first read after the commit's swap: ``u_snap0 read back
                     and 2299 fits no tap history that matches the outputs``
 ==================  ==============================================================
 
-No mutant of the draw fell on the new free term. The planted fault
-``tests/faults/eco_free_stuck.patch`` ties that term to 0 in the patched copy
-by a change to ``eco/rtl.patch``, and the ECO's configuration requires run
-rare to catch it. ``signoff run signoff/timc_eco.toml -D eco=build/timc_eco
---only design,bench,faults -j 4`` passed the faults check. Run rare failed on
-the planted copy at the first commit's swap, with ``u_snap1`` still full. With
-the entry's ``fails`` set to run workload in a copy of the configuration, the
-same command failed the faults check.
+No mutant of the draw fell on the free term. The planted fault
+``tests/faults/free_stuck.patch`` ties ``free_stale`` in
+``rtl/timc_capture.sv`` to 0, so that a full, stale bank is never freed at a
+swap, and ``signoff/timc.toml`` requires run rare with seed 6 to catch it
+(``fails = "bench:run/test=rare,seed=6"``). ``signoff run signoff/timc.toml
+--only faults`` gave the line below.
 
-In run record-1.1, with the ``u_snap0`` parts, signoff's mutant check caught
-28 of 30 mutants over all modules and 17 of 20 in control logic on the
-patched copy, with the same five survivors as in section 2, and its coverage
-check gave 99.59% of lines and 99.08% of branches. On the released testbench
-the same run gave 28 of 30 and 17 of 20, and 99.59% of lines and 99.54% of
-branches. The gate-level checks of both configurations passed there, with
-every run on the synthesized and the final netlist. The branch of
-``timc_buffers`` in which the engine reads ``u_snap1`` is no longer reached,
-because the engine never takes ``u_snap1`` under the new rule. It is left in
-the count.
+::
+
+    PASS faults 1 of 1 items passed, 119 s
+
+Run rare failed on the planted copy at the first commit after the update,
+with ``u_snap1`` read back full after the swap that must free it (``BENCH
+FAIL first commit after the update, full bit of u_snap1: read 1 ...``). In
+release 1.1 the same fault stood in the ECO's configuration, where the faults
+check failed as intended once the entry's ``fails`` named run workload.
 
 Each read is judged against every edge that it can have sampled, so the edge
 at which a bank is freed is pinned to its swap only to within the spacing of
@@ -259,22 +288,26 @@ not run, because the engine then takes the bank and runs a whole update.
 
 Run rare is run with seed 6 only. The binaries of both testbenches that
 signoff built for the times above were also run with the command of their
-``run.test=rare,seed=6`` logs and seeds 1 to 9. The released testbench passed
-with every seed. In the patched one the three ``u_snap0`` parts passed with
-every seed, but seeds 3 and 7 fail the mean check after the update under
-``FREEZE`` in the earlier ``u_snap1`` part. The 254 commits of random masters
-leave some masters near full scale, that update saturates one of them at the
-24-bit limit, and the mean correction then cannot hold the sum.
+``run.test=rare,seed=6`` logs and seeds 1 to 9. Release 1.0's testbench
+passed with every seed. In release 1.1's testbench the three ``u_snap0``
+parts passed with every seed, but seeds 3 and 7 fail the mean check after the
+update under ``FREEZE`` in the earlier ``u_snap1`` part. The 254 commits of
+random masters leave some masters near full scale, that update saturates one
+of them at the 24-bit limit, and the mean correction then cannot hold the
+sum.
 
-6. Surviving mutants
---------------------
+6. Proofs
+---------
 
-Five mutants of signoff's draw survive every testbench run in both releases.
-Each is settled outside signoff as listed below. ``make proofs`` runs the
-proofs of the four that change no output, each beside a counter-mutant of the
-same line that must fail, and ``make signoff`` calls it after the ECO's own
+Five mutants of signoff's draw survive every testbench run in release 1.0
+and release 1.1, and the same five, with the same numbers and lines, survive
+on the release 2.0 RTL. Each is settled outside signoff as listed below.
+``make proofs`` runs ``make proof-booth`` and ``make proof-engine`` for the
+four that change no output, each beside a counter-mutant of the same line
+that must fail, and ``make proof-snap1`` for the tie of the engine's bank
+select (section 6.4). ``make signoff`` runs it beside signoff, after the own
 checks. ``make proof-bridge`` shows that the fifth changes an output, and it
-is run on its own because it ends in ``PROOF FAIL``.
+is run on its own because it ends in ``PROOF FAIL``, as it did in release 1.1.
 
 ======  ==============================  ================================  ======================  ======================
 Mutant  Place                           Outcome                           Settled by              Run
@@ -283,10 +316,12 @@ Mutant  Place                           Outcome                           Settle
                                                                                                   release-1.1
 23      ``timc_booth_recoder.sv:21``    equivalent at ``timc_row``        ``make proof-booth``    record-1.1 and
                                                                                                   release-1.1
-92      ``timc_engine.sv:349``          equivalent, every input free      ``make proof-engine``   record-1.1 and
-                                                                                                  release-1.1
-94      ``timc_engine.sv:277``          equivalent with ``scan_en`` at 0  ``make proof-engine``   record-1.1 and
-                                                                                                  release-1.1
+92      ``timc_engine.sv:349``          equivalent, every input free      ``make proof-engine``   record-1.1,
+                                                                                                  release-1.1 and
+                                                                                                  release 2.0 RTL
+94      ``timc_engine.sv:277``          equivalent with ``scan_en`` at 0  ``make proof-engine``   record-1.1,
+                                                                                                  release-1.1 and
+                                                                                                  release 2.0 RTL
 95      ``timc_bridge_clk.sv:92``       changes ``reg_ack`` timing that   ``make proof-bridge``   4b95e89, 188 s
                                         the specification leaves free,
                                         survives
@@ -295,8 +330,8 @@ Mutant  Place                           Outcome                           Settle
 6.1 Booth recoder
 ~~~~~~~~~~~~~~~~~
 
-Two mutants of signoff's draw, the same in release 1.0 and release 1.1, sit on
-the negative-digit line of ``timc_booth_recoder`` (line 21) and pass every
+Two mutants of signoff's draw, the same in every release, sit on the
+negative-digit line of ``timc_booth_recoder`` (line 21) and pass every
 testbench run. Both are proved to change no output of ``timc_row``, so no test
 can catch them. They are listed below as signoff plants them.
 
@@ -431,9 +466,11 @@ The target counts both as a failure.
 
 Two survivors of signoff's mutant check lie in the adaptation sequencer
 (``u_adapt.u_engine``, module ``timc_engine``). Both are settled by proofs on
-the engine alone, built with ``TAPS`` = 4 as in ``timc``. Release 1.1 changes
-neither the engine, its clock gate nor ``TAPS``, and the target checks this in
-``eco/rtl.patch``, so the proofs hold for both releases.
+the engine alone, built with ``TAPS`` = 4 as in ``timc``. Release 1.1 left
+the engine, its clock gate and ``TAPS`` as they were. The tie of release 2.0
+removed the engine's bank select register (section 6.4), but lines 277 and
+349 kept their numbers and text, so ``formal/engine/mutants.txt`` still plants
+both mutants where signoff names them.
 
 6.2.1 Method
 ^^^^^^^^^^^^
@@ -467,7 +504,8 @@ counterexample.
 ^^^^^^^^^^^^^
 
 The outcome for each survivor is listed below. Times are wall-clock on three
-cores from four runs. The whole target took 2 min 48 s to 3 min 10 s.
+cores from four runs made before release 2.0. The whole target took 2 min
+48 s to 3 min 10 s.
 
 ======  ==============================  =================  ==================================  ==============
 Mutant  Change                          Outcome            Settled by                          Time
@@ -485,6 +523,11 @@ Mutant  Change                          Outcome            Settled by           
                                                            entered. Scan shift witness
                                                            ``scan.ys``
 ======  ==============================  =================  ==================================  ==============
+
+On the release 2.0 RTL, ``make proof-engine`` passed in two runs, with the
+``restart`` task at 152 s and 156 s. A first run, made while another job
+loaded the machine, timed out at 540 s, so the time-out leaves limited
+headroom on a loaded machine.
 
 6.2.3 Mutant 92
 ^^^^^^^^^^^^^^^
@@ -532,7 +575,7 @@ netlists.
 ^^^^^^^^^^^^^^^^^
 
 The proofs are outside signoff, which still lists both mutants as survivors.
-signoff's mutant check was not run again. The proofs use ``TAPS`` = 4 only.
+The proofs use ``TAPS`` = 4 only.
 
 6.3 Register bridge
 ~~~~~~~~~~~~~~~~~~~
@@ -587,8 +630,8 @@ the mutant. It stays a survivor within the bars of section 2.
 plants the mutant in a renamed copy of ``timc_bridge_clk``. The checks
 compare an original and a mutated copy of ``timc_bridge``, ``timc_regs`` and
 ``timc_adapt_bus``, started from zeros, which is the state after the
-power-up reset. The ECO of release 1.1 leaves these modules as they are, so
-the checks hold for both releases. The inputs of the pair are modelled as
+power-up reset. Neither release 1.1 nor release 2.0 changed these modules,
+so the checks hold for every release. The inputs of the pair are modelled as
 listed below.
 
 ==============================  =============================================================
@@ -643,3 +686,127 @@ The checks use the rated ratio of the two clocks with one phase between
 them, and they leave the adaptation's inputs to the registers free. The claims
 that a long wait needs a capture and that ``ADAPT_EN`` is then set rest on the RTL and the
 specification, and no proof covers them.
+
+6.4 Snapshot bank of the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 the engine reads only ``u_snap0``. Its bank select is tied to
+0 in ``timc_adapt`` (commit 80228c0), which removes release 1.1's read path
+from ``u_snap1``. ``u_snap1`` stays a capture buffer that the register port
+reads. The tie rests on ``make proof-snap1``, which proves that the engine
+never needs ``u_snap1``. The reasoning is that of the timc specification,
+section 3.6. The engine waits for a bank only after the swap armed by its last
+shadow load has fired, no swap can be armed while it waits, and the first
+capture after that swap takes ``u_snap0`` as the lower available bank.
+
+6.4.1 Properties
+^^^^^^^^^^^^^^^^
+
+The three properties below are asserted in every step after the first
+``clk`` edge.
+
+=================================  ============================================================
+Property                           Meaning
+=================================  ============================================================
+``!(waiting_bank && fresh[1])``    ``u_snap1`` is never full with the current generation while
+                                   the engine waits for a bank
+``!take || bank_ready[0]``         the engine takes a bank only when ``u_snap0`` is ready
+``engine_bank == 0``               the bank that the capture unit sees the engine read is
+                                   always ``u_snap0``
+=================================  ============================================================
+
+The ten lemmas below make the properties inductive. They are asserted beside
+the properties and proved with them, so none of them is assumed.
+
+======  =======================================================================
+Lemma   Content
+======  =======================================================================
+1       a swap fires only while one is armed and at block index 0
+2       no swap is armed while the engine waits for a bank or reads one
+3       ``engine_reading`` is set in the engine's reading states and in no other
+4       while the engine reads, ``u_snap0`` is full with the current generation
+5       the bank that a capture fills is never full
+6, 7    a bank that is full or filling is tagged with the current generation
+        or the one before (one lemma a bank)
+8       during a capture that a swap has made stale, the array's block index
+        is at most the capture count, and no swap fires
+9       while the engine waits for a swap and none is armed, no bank is full
+        or filling with the current generation
+10      while the engine waits for a bank, ``u_snap1`` is not filling with the
+        current generation
+======  =======================================================================
+
+6.4.2 Model
+^^^^^^^^^^^
+
+``formal/snap1/prove.sh`` copies ``rtl/`` three times at run time and patches
+two of the copies, as listed in section 6.4.3. ``snap1_check.sv`` connects
+``timc_array``, the whole of ``timc_adapt`` (capture unit, engine, master and
+buffers among it), ``timc_regs`` and the ``clk`` reset synchronizer as
+``timc`` connects them, except that the capture unit takes any stream rather
+than only the array's output. ``TAPS`` and the encodings of the engine's wait
+states are read from the copied RTL. Every flop starts in any state, and the
+inputs are modelled as listed below.
+
+==================================  ==========================================================
+Input                               Model
+==================================  ==========================================================
+``rst`` (synchronized reset)        high before the first edge, later resets free (``rst_n``
+                                    free)
+``clk``                             one free-running clock, two solver steps a cycle
+``cfg_clk`` side                    not modelled, the register requests (``acc_*``) free
+``adc_*``, ``stream_*``             free
+SRAM read data                      free (stub of ``fakeram_256x128``)
+``scan_en``                         held at 0, because with ``scan_en`` high every clock gate
+                                    opens
+clock gate cell                     latch on ``ENA | SE`` while ``CLK`` is low,
+                                    ``GCLK = CLK & latch``
+==================================  ==========================================================
+
+The two proved forms run ``abc pdr`` in SBY after signal correspondence
+(``scorr``), with a time-out of 540 s. The counter-mutant runs ``abc bmc3`` to
+a depth of 1100 steps, with a time-out of 840 s and without the lemmas. Its
+search is narrowed by holding ``rst_n``, ``adc_valid`` and ``stream_valid`` at
+1 after the first edge, which applies to the counter-mutant only. The three
+tasks run side by side, each in a work folder of its own. The target passes
+only if both proved forms pass and the counter-mutant fails with a trace that
+ends on a property. A missing tool, a patch that does not apply, a time-out
+or a missing trace fails it.
+
+6.4.3 Results
+^^^^^^^^^^^^^
+
+On the release 2.0 RTL the target printed the line below.
+
+::
+
+    PROOF PASS snap1: tied PASS (7 s), untied PASS (6 s), prefer_high FAIL (87 s), prefer_high breaks '!(waiting_bank && fresh[1])' at step 1029, clk edge 515
+
+The three forms and their results are listed below.
+
+=============  ==============================  ==========================  ===================================  ======
+Form           RTL                             Engine                      Result                               Time
+=============  ==============================  ==========================  ===================================  ======
+tied           release 2.0                     ``abc scorr; pdr``          proved                               7 s
+untied         release 1.1's bank select       ``abc scorr; pdr``          proved                               6 s
+               (``untie.patch``)
+prefer_high    capture prefers the higher      ``abc bmc3``, depth 1100    counterexample at step 1029          87 s
+               bank (``prefer_high.patch``)                                (``clk`` edge 515), breaks
+                                                                           ``!(waiting_bank && fresh[1])``
+=============  ==============================  ==========================  ===================================  ======
+
+The untied form shows that release 1.1's engine never selected ``u_snap1`` in
+functional mode, so the read path that the tie removed was never used. In the
+counter-mutant the capture unit takes ``u_snap1`` when both banks are free,
+and the engine then waits for a bank while ``u_snap1`` is full with the
+current generation. It shows that the check fails where the property is
+false.
+
+6.4.4 Not covered
+^^^^^^^^^^^^^^^^^
+
+The proof holds in functional mode only, with ``scan_en`` at 0. The
+``cfg_clk`` side and the bridge are not modelled, and the registers take any
+request sequence in their place. The SRAM read data is free, so the proof
+says nothing about the words that the engine reads. The proof is outside
+signoff, and it covers the ``TAPS`` value of ``timc`` only.
