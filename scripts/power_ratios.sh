@@ -14,6 +14,9 @@ lib_dir=$flow_home/platforms/asap7/lib/NLDM
 max_idle_ratio=0.15
 max_partial_ratio=0.85
 
+# Full load at TT, 10% below release 1.1's 16.86 mW on the same workload
+max_full_tt_mw=15.17
+
 fail() {
   echo "POWER FAIL: $*"
   exit 1
@@ -193,6 +196,7 @@ awk '{ printf "window %-9s %10.1f to %10.1f ns\n", $1, $3, $4 }' "$out/windows.t
 echo
 
 status=0
+ratio_status=0
 printf "%-6s %12s %12s %12s %10s %10s\n" corner idle_mw partial_mw full_mw idle/full partial/full
 for corner in TT SS; do
   for test_name in idle partial workload; do
@@ -212,12 +216,21 @@ for corner in TT SS; do
       partial_ratio = partial / full
       printf "%-6s %12.4f %12.4f %12.4f %10.3f %10.3f\n", corner, idle, partial, full, idle_ratio, partial_ratio
       if (idle_ratio > max_idle || partial_ratio > max_partial) exit 1
-    }' || status=1
+    }' || ratio_status=1
+  if [ $corner = TT ]; then
+    full_tt=$mw_workload
+  fi
 done
 echo
 
-if [ $status -ne 0 ]; then
+if ! awk -v full=$full_tt -v max=$max_full_tt_mw 'BEGIN { exit !(full <= max) }'; then
+  echo "POWER FAIL: full-load power at TT is $full_tt mW, above $max_full_tt_mw mW"
+  status=1
+fi
+
+if [ $ratio_status -ne 0 ]; then
   echo "POWER FAIL: a ratio is over its limit (idle/full $max_idle_ratio, partial/full $max_partial_ratio)"
+  status=1
 fi
 if [ -n "$bench_failures" ]; then
   echo "POWER FAIL: the bench failed in run(s)$bench_failures on this netlist, see $out/*.window.log"
