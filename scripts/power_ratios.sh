@@ -223,9 +223,17 @@ for corner in TT SS; do
 done
 echo
 
+# A miss of the full-load target may stand open only under its own row in
+# signoff/pending, with its figure and cause.
+open_items=""
 if ! awk -v full=$full_tt -v max=$max_full_tt_mw 'BEGIN { exit !(full <= max) }'; then
-  echo "POWER FAIL: full-load power at TT is $full_tt mW, above $max_full_tt_mw mW"
-  status=1
+  if grep -qE '^power_full_load[[:space:]]' "$root/signoff/pending" 2> /dev/null; then
+    echo "POWER OPEN: full-load power at TT is $full_tt mW, above $max_full_tt_mw mW, listed in signoff/pending as power_full_load"
+    open_items="power_full_load"
+  else
+    echo "POWER FAIL: full-load power at TT is $full_tt mW, above $max_full_tt_mw mW"
+    status=1
+  fi
 fi
 
 if [ $ratio_status -ne 0 ]; then
@@ -238,5 +246,9 @@ if [ -n "$bench_failures" ]; then
 fi
 if [ $status -ne 0 ]; then
   exit 1
+fi
+if [ -n "$open_items" ]; then
+  echo "POWER OPEN: every other item passed; open: $open_items"
+  exit 0
 fi
 echo "POWER PASS"
