@@ -10,7 +10,9 @@ concrete cases through it: ordinary operation, limits and errors and mode
 changes, and budgets. A second reading of the plan added S1 to S3, work on the
 specification and RTL added L1 to L7, and the closure of the routed block
 added C1 to C8. The rule change of release 1.1, a functional ECO on the
-released layout that frees stale snapshot banks, added E1 to E3. Every finding
+released layout that frees stale snapshot banks, added E1 to E3, and the plan
+of release 2.0, a full build for lower standard-cell power, added P1 to P4.
+Every finding
 that held is listed below with the test or run that covers it, and a finding
 that is still open says so. Bench runs are named by their plusargs
 (``test=...``), and flow runs by their stage.
@@ -367,3 +369,56 @@ that is still open says so. Bench runs are named by their plusargs
        at it, and the same for ``u_snap0`` with the swap landing inside the
        read-back; the free term stuck at 0 as a planted fault of the ECO's
        configuration, which test=rare catches
+   * - P1
+     - The first plan of release 2.0 named finer enables that were wrong.
+       Gating the band filter outside pass 0 freezes its window at the end of
+       pass 0, because one filter computes e in pass 0 and r from e in pass
+       1, so ``u_regressor`` would hold 2,048 copies of one value and the
+       first master update would leave the model. The accumulator example was
+       already in the RTL.
+     - high
+     - Both examples are struck. A finer enable would be added only where the
+       breakdown found one missing, and it found none: the band filter is
+       clocked in passes 0 and 1 only and each accumulator only at its phase
+       and offset, and their flops' clock pins draw 0.19 and 0.17 mW at full
+       load and TT.
+     - test=workload and the rest of the unchanged testbench on release 2.0's
+       RTL; the per-unit table of run power-breakdown
+   * - P2
+     - From the plan's own figures its first measures could not reach the
+       1.69 mW cut at TT: SRAM clock gates save about 0.05 mW of
+       standard-cell power, the finer enables exist already, and leakage is
+       about 0.04 mW with the Vt swap done.
+     - high
+     - The measures are taken in the order of their standard-cell saving, each
+       estimated from the breakdown before it was built and measured after
+       the clock tree against release 1.1's placed baseline. The scan-path
+       hold buffers turned out to draw 0.11 mW, and restitching saved
+       nothing. The smaller clock buffers saved 1.18 mW on the placed
+       screen. Shortening the tree broke setup, and the product-cut flops
+       did not fit stage 3's slack. The shortfall against the cut is
+       recorded with its cause in ``signoff/pending`` and the README.
+     - runs power-breakdown and power-screens, and the final power table of
+       the release build's run of record
+   * - P3
+     - Clock-gate clones beside their sinks lengthen the ungated tree, each
+       with a latch clocked in every cycle, while idle at SS may rise only to
+       1.88 mW for a 10% cut in full load.
+     - high
+     - No clones, the gates stay where synthesis put them, and every screen
+       and the final layout report idle beside full load at SS and TT. The
+       smaller buffers lowered the buffers above every gate, which toggle in
+       idle, from 0.93 to 0.67 mW on the placed screen.
+     - idle, partial and full load at SS and TT on every screen of run
+       power-screens and on the final layout (power check)
+   * - P4
+     - An SRAM clock gate breaks the clock-tree stage, which takes each macro
+       clock pin off the ``clk`` port's net and hangs it on the nearest
+       ungated net. A gate in that place delays the macro clock by one gate
+       delay, taken off the hold slack of all 552 macro inputs, for about
+       0.05 mW of standard-cell power.
+     - high
+     - SRAM clock gates are left out of release 2.0. The SRAM figure stays
+       an estimate of its typical-only view, and the integration notes name
+       the gate as a measure for a derivative with a characterized SRAM.
+     - none in this release; the integration notes, section 9

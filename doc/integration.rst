@@ -326,6 +326,14 @@ energy. The four SRAMs therefore come to 12.62 mW in every load, and 95.9% of
 it is clock-pin energy. A real SRAM's clock energy would follow its chip
 enable, so the flat figure is a property of the placeholder view.
 
+The SRAM clocks are not gated. A clock gate in front of each SRAM would save
+the standard cells only the clock net into the four macro pins, about
+0.05 mW, and its saving inside the SRAM exists only in a view whose clock
+energy follows the chip enable. It would also delay each macro clock by one
+gate delay, which comes straight off the hold slack of the 552 macro inputs.
+The gate is a measure for a derivative with a characterized SRAM, whose view
+charges clock energy only on enabled cycles.
+
 Sign-off's own power check on the workload at TT gives 41.43 mW for the block,
 of which 24.66 mW in the SRAMs. The SRAMs' part is the same view's 12.66 mW
 (12.11 mW internal, 0.03 mW switching on the read data, 0.52 mW leakage) plus
