@@ -21,3 +21,10 @@ eco-route,2026-12-25,eco_route,,,,0,5,23279,six routing attempts of the release 
 bank-free,2026-12-25,signoff,6.6,0,3.24,0,0,23279,run of record of release 1.1 at 4259055: release 1.0 rebuilt from an empty folder at e9323cb and signed off again (SIGNOFF PASS 28) and the ECO built and signed off (SIGNOFF PASS 29); 6 cells added and 17 nets rerouted; no clock wire changed
 record-1.1,2026-12-25,signoff,6.6,0,3.24,0,0,23279,run of record of release 1.1 at b97eb0b on a copy of the bank-free build: SIGNOFF PASS timc_eco (30) and timc (28); every own check of both layouts and the proofs of four survivors passed; make signoff exit 0 in 4058 s
 release-1.1,2026-12-25,signoff,6.6,0,3.24,0,0,23279,release run at 4b95e89: make signoff SIGNOFF_FLAGS=--release on the build of run record-1.1; SIGNOFF PASS timc_eco (31) and timc (29) with the record check; every own check and both proofs passed; exit 0 in 3070 s
+power-breakdown,2026-12-25,report,,,,,,,release 1.1 by unit and group: routed TT 1.571/11.986/16.861 mW and SS 1.802/10.095/13.931 mW; placed after the clock tree TT 1.440/11.973/17.015 and SS 2.197/10.677/14.660; clock tree 3.48 mW and scan-path hold buffers 0.11 mW at full load and TT
+screen-s1,2026-12-25,cts_repair,0.07,0,9.98,,,13278,chains within each clock gate's group on release 1.1's placement: hold buffers 3903 to 2001 (81 on scan paths); TT full 17.057 mW against 17.015
+screen-s9,2026-12-25,cts_repair,-1.43,-1.43,9.40,,,13279,s1 with a tree of BUFx4 and BUFx8 and BUFx4 roots and leaves: TT idle 1.287 and full 15.944 mW; SS full 13.760
+screen-s12,2026-12-25,cts_repair,0.35,0,8.48,,,13299,s9 without dummy loads: TT idle 1.321 and full 15.833 mW; SS idle 2.055 and full 13.651; 4202 hold buffers; mean arrival 521 ps
+screen-s11,2026-12-25,cts_repair,0.35,0,8.59,,,13280,s12 with leaf clusters of 20 sinks within 25 um: TT full 15.802 mW
+screen-s14,2026-12-25,cts,-173.93,-31605.2,,,,,s12 with the 48 delay buffers above the clock gates removed: setup before repair -173.9 ps on 542 endpoints; stopped
+screen-s13,2026-12-25,cts_repair,-63.59,-63.59,8.28,,,13257,s12 with 63 small gated nets driven by an ICGx2: input gate's clock-gate check -63.6 ps; port registers to -35.2 ps
