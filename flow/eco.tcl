@@ -387,11 +387,13 @@ puts [format "eco: mean arrival %.1f ps, %d leaf nets with late port registers" 
 # Any change of wiring sends the router over the whole block, which on the
 # four-tap block ran for over 50 minutes without converging (965 violations,
 # then 962). Hold is therefore repaired only where it falls below 3 ps, and
-# the wiring is changed only for that or for a late port register.
+# the wiring is changed only for that, for a late port register or for a slew
+# violation.
 set hold_floor 3.0
-set rewire [expr {[worst_slack -min] < $hold_floor || [dict size $late] > 0}]
-puts [format "eco: hold %.2f ps, %d leaf nets with late port registers, new wires: %s" \
-  [worst_slack -min] [dict size $late] [expr {$rewire ? "yes" : "no"}]]
+set slew_violations [sta::max_slew_violation_count]
+set rewire [expr {[worst_slack -min] < $hold_floor || [dict size $late] > 0 || $slew_violations > 0}]
+puts [format "eco: hold %.2f ps, %d leaf nets with late port registers, %d slew violations, new wires: %s" \
+  [worst_slack -min] [dict size $late] $slew_violations [expr {$rewire ? "yes" : "no"}]]
 
 if {$rewire} {
   # ==============================================================================
@@ -450,6 +452,18 @@ if {$rewire} {
     $buffer setPlacementStatus PLACED
     puts "eco: [llength $members] port registers from [$net getName] to [$ancestor getName]"
     incr moved
+  }
+
+  # ==============================================================================
+  # Slew repair
+  # ==============================================================================
+
+  # The extracted wire can hold back an edge that placement judged fine: on
+  # one net a BUFx10 gave 51 ps at its output and 420 ps at its 65 loads 25 um
+  # away. Such nets are buffered again.
+  if {$slew_violations > 0} {
+    repair_design
+    puts "eco: [sta::max_slew_violation_count] slew violations after repair_design"
   }
 
   # ==============================================================================
