@@ -28,3 +28,5 @@ screen-s12,2026-12-25,cts_repair,0.35,0,8.48,,,13299,s9 without dummy loads: TT 
 screen-s11,2026-12-25,cts_repair,0.35,0,8.59,,,13280,s12 with leaf clusters of 20 sinks within 25 um: TT full 15.802 mW
 screen-s14,2026-12-25,cts,-173.93,-31605.2,,,,,s12 with the 48 delay buffers above the clock gates removed: setup before repair -173.9 ps on 542 endpoints; stopped
 screen-s13,2026-12-25,cts_repair,-63.59,-63.59,8.28,,,13257,s12 with 63 small gated nets driven by an ICGx2: input gate's clock-gate check -63.6 ps; port registers to -35.2 ps
+build-2.0,2026-12-25,final,6.60,0,8.70,0,0,23279,release 2.0 from synthesis with fourteen threads: 49563 synthesized and 53658 placed cells; detailed route 0 violations; power check TT 1.474/11.247/15.891 mW and SS 1.718/9.520/13.182 mW
+pre-record-2.0,2026-12-25,signoff,6.6,0,8.7,0,0,23279,signoff run on build-2.0: 28 passed; electrical failed (one net with 44 pins over the 320 ps slew limit) and record (release 1.1's figures); port skew 21.3 ps; clock slew 54.0 ps; IR 1.03%

@@ -9,195 +9,161 @@ taps in the background from 2,048-sample snapshots held in four 256x128 SRAMs.
 The design is specified in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, and the review of its plan in `doc/design_review.rst`.
 
-![Floorplan of the routed block of release 1.1](runs/timc_eco_floorplan.png)
+![Floorplan of the routed block of release 2.0](runs/timc_floorplan.png)
 
-The picture is the floorplan of the routed block of release 1.1, the ECO's
-layout of run bank-free, drawn by `make eco-image` at commit 73dd88b: the
-four SRAMs, the correction array, the adaptation engine and the register
-logic, each in its own colour. A standard cell takes its unit from its
-instance name or the module wire it drives, and a gate that synthesis left
-unnamed from its neighbours in the netlist. `runs/timc_eco_routed.png` shows
-every routed wire of the same layout, and `runs/timc_eco_window.png` the
-window of the ECO (13 x 11 um beside the capture unit's bank-state flops)
-with the six added cells in green and the 17 added or rerouted nets in
-yellow. The pictures of release 1.0's layout (run input-gate) are
-`runs/timc_floorplan.png`, `runs/timc_routed.png` and `runs/timc_placed.png`.
+The picture is the floorplan of release 2.0's routed block,
+drawn by `make image` on the build before the slew repair: the four SRAMs, the correction
+array, the adaptation engine and the register logic, each in its own colour.
+A standard cell takes its unit from its instance name or the module wire it
+drives, and a gate that synthesis left unnamed from its neighbours in the
+netlist. `runs/timc_routed.png` shows every routed wire of the same layout and
+`runs/timc_placed.png` the placed cells.
 
-Release 1.1 is release 1.0 with one change, made as a functional ECO on the
-released layout: the capture unit frees a stale snapshot bank at the swap
-after the one that made it stale, so the engine never takes a snapshot
-corrected by taps other than the active ones, however often the 8-bit tap
-generation wraps. The ECO adds six cells and reroutes only the nets whose
-pins changed. The hand-off views of 1.1 add an early Liberty view at each
-corner for hold.
-
-**Release 1.1 is signed off by sign-off in one run from end to end.** Run
-record-1.1, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-commit b97eb0b, gave SIGNOFF PASS for the ECO's configuration (30 checks
-passed, 4 not applicable with their reasons) and for release 1.0's (28
-passed). Within the same make every own check of both layouts passed, and
-so did the proofs of four surviving mutants. It exited with status 0 after
-4,058 s. The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of the release commit 4b95e89, passed in the same way with the
-release bars and the record check (SIGNOFF PASS, 31 and 29 checks passed) and
-exited with status 0 after 3,070 s (`runs/2026-12-25-release-1.1.rst`).
-`signoff/pending` is empty.
+**Release 2.0 is built but not yet signed off.** Its layout was built from
+synthesis with this flow, and a sign-off run on it (before the ECO stage's
+slew repair) passed every check but `electrical`, where one net broke the
+slew limit on 44 pins, and `record`, whose figures are those of release
+1.1 until a run with `--record`. The ECO stage now buffers such a net again,
+and the run of record follows on the repaired layout. Full-load
+standard-cell power at TT is 15.89 mW, 5.8% below release 1.1's 16.86 mW and
+short of the 10% cut (15.17 mW), which stands open in `signoff/pending` with
+its cause.
 
 ## Release
 
-Release 1.1 is commit 4b95e89. Release 1.0 is commit 0412d58.
+Release 2.0 is not yet cut. Release 1.1 is commit 4b95e89 and
+release 1.0 is commit 0412d58.
 
-**What changed and why.** In release 1.0 a snapshot bank that stayed full and
-unread while the generation went round once matched the generation again,
-and the engine then made one update from a gradient of other taps (for
-example after 254 commits with adaptation off and then setting `ADAPT_EN`).
-Release 1.1 frees a full bank that is available, which is exactly a full
-stale bank, at the edge that ends a swap pulse. A bank therefore goes stale
-at the first swap after its capture began and is freed at the second, and
-until then `BANK_STATUS` shows it full with its tag, so a snapshot kept under
-`FREEZE` still reads back. The rule is in the specification (sections 3.2
-and 3.6) and the interface (`BANK_STATUS`, collisions), and the review
-findings E1 to E3 of the change are in `doc/design_review.rst`.
+**What release 2.0 is and why.** Release 2.0 is the block's next full build,
+made to lower the standard cells' power with the same function, ports,
+latency, outline and specification targets. It folds release 1.1 into the
+source: the stale-bank rule, which release 1.1 added as a functional ECO, now
+stands in the capture unit's RTL, and the testbench is release 1.1's,
+unchanged. Under that rule the engine never takes `u_snap1`, which
+`make proof-snap1` proves over the capture unit and the engine's control, so
+the engine's bank select is tied to `u_snap0` and its read path from
+`u_snap1` is gone. `u_snap1` stays the second capture buffer, read by the
+register port. The layout keeps release 1.1's outline, pin plan, SRAM
+placement and power grid and is built again from synthesis.
 
-**How it is built.** The design and flow of release 1.0 are unchanged in
-`rtl/`, `tb/` and `flow/`, so `make` still rebuilds release 1.0's layout in
-`build/timc/`. The RTL, model and testbench change of 1.1 is `eco/rtl.patch`
-and `eco/bench.patch`, which `make eco-src` applies to a copy in
-`build/timc_eco/src/`. The ECO itself is a script on release 1.0's routed
-database:
+A breakdown of release 1.1's power by unit and group
+(`runs/2026-12-25-power-breakdown.rst`) put 3.48 mW of its 16.86 mW at full
+load and TT into the clock tree and only 0.11 mW into the hold buffers on
+scan paths. Each measure was then built on release 1.1's placement and
+measured after the clock tree (`runs/2026-12-25-power-screens.rst`):
 
-- `flow/eco_edit.tcl` maps the new gate-enable term by hand onto the
-  netlist (per bank a NOR2, an OA211 and an OR2 in front of the state clock
-  gate) and finds every net it uses by query; `flow/eco_synth.tcl` applies
-  the same edit to the released synthesized netlist for equivalence;
-- `flow/eco_free.tcl` places the six cells on filler sites beside the
-  bank-state flops and clock gates with every other cell locked;
-- `flow/eco_reroute.tcl` routes the changed nets in rounds from the DEF,
-  with every other net held as fixed special wiring, until a DRC check of a
-  window around the edit finds no new marker
-  (`runs/2026-12-25-eco-route.rst`);
-- `flow/final.tcl` of release 1.0 fills and writes the final database, and
-  `scripts/compare_wiring.py` fails the build if any clock net's wiring
-  differs from release 1.0's.
+| Measure | Estimated saving, full load at TT | Measured on the placed screen | In release 2.0 |
+|---|---|---|---|
+| Scan chains within one clock gate's subtree | 0.11 mW | +0.04 mW (hold buffers on scan paths 2,188 to 81) | yes |
+| Clock tree of BUFx4 and BUFx8, no dummy loads | 0.99 mW | 1.18 mW less | yes |
+| Shorter tree: delay chains out, small gated nets driven by their gates | 0.52 mW | setup broken by 64 to 174 ps, not measured | no |
+| 120 fewer flops at the product cut | 0.31 mW | not built: stage 3's low bits have 19 to 26 ps of slack at SS | no |
 
-`signoff/timc_eco.toml` signs off the ECO with the same locked limits, the
-patched RTL, the released synthesized netlist with the same edit, and a
-`[frozen]` table against release 1.0's final database that keeps the outline,
-pins, pin order, placement and clock tree. Its own goals bound the cells
-added (6) and removed, moved (0) and the nets rerouted (40), and its planted
-fault ties the new free term to 0, which run rare of the patched testbench
-must catch. To build either release from a clean checkout of release 1.1:
+SRAM clock gates, clock-gate clones and the platform's multi-bit flops are
+left out of this release, for the reasons in the integration notes
+(`doc/integration.rst`, section 9) and the design review (P3, P4).
 
-- `make signoff` builds release 1.0 in `build/timc/` and the ECO in
-  `build/timc_eco/`, signs off both configurations side by side and runs the
-  own checks on both layouts;
-- `make views` gives release 1.0's views and `make eco-views` those of 1.1
-  in `build/timc_eco/views/`;
-- release 1.0 alone is also `git checkout 0412d58 && make signoff`.
+**Power before and after.** The table gives the standard cells' power from
+the testbench's idle, partial and workload runs on each release's final
+netlist with its extracted parasitics (`scripts/power_ratios.sh`), and the
+four SRAMs' power as the estimate of their typical-only view, which is the
+same in both releases.
 
-Run record-1.1 is the run of record of release 1.1
-(`runs/2026-12-25-release-1.1.rst`). It ran on a copy of run bank-free's
-build folder (`runs/2026-12-25-bank-free.rst`), which had been started empty
-and had rebuilt release 1.0 from synthesis, with a final netlist and DEF
-equal byte for byte to run input-gate's, and then the ECO. No input of a
-placement or routing stage has changed since. Release 1.0's own release run
-is `runs/2026-12-24-release-1.0.rst`.
+| Load | Corner | Release 1.1 (record-1.1), mW | Release 2.0 (build before the slew repair), mW | Change | SRAMs (estimate), mW |
+|---|---|---|---|---|---|
+| idle | SS | 1.80 | 1.72 | -4.6% | 12.62 |
+| idle | TT | 1.57 | 1.47 | -6.2% | 12.62 |
+| partial | SS | 10.10 | 9.52 | -5.7% | 12.62 |
+| partial | TT | 11.99 | 11.25 | -6.2% | 12.62 |
+| full | SS | 13.93 | 13.18 | -5.4% | 12.63 |
+| full | TT | 16.86 | 15.89 | -5.8% | 12.63 |
+
+Idle is 13.0% of full load at SS and 9.3% at TT, and partial load 72.2% and
+70.8%, within the specification's 15% and 85%. The release 2.0 column is the
+power check on the routed layout before the ECO stage's slew repair, which
+added one buffer.
+
+**How each release is built.** Each release builds from its own commit
+with `make signoff`, which rebuilds every result from committed files:
+
+- release 2.0: `make signoff` on this commit builds from synthesis into
+  `build/timc/`, signs off, and runs the own checks and the proofs beside
+  it; `make views` gives its hand-off views;
+- release 1.1: `git checkout 4b95e89 && make signoff` builds release 1.0 in
+  `build/timc/` and the ECO in `build/timc_eco/`, and `make eco-views` gives
+  release 1.1's views;
+- release 1.0: `git checkout 0412d58 && make signoff`.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of the ECO's
-layout in run record-1.1, the run of record of release 1.1:
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit b97eb0b
-(`runs/2026-12-25-release-1.1.rst`). The layout is the one that run bank-free
-built at commit 4259055 from a build folder started empty, and every layout
-figure of record-1.1 equals bank-free's. The release 1.0 configuration passed
-again in the same run with the figures of run input-gate. The sign-off
-figures of both are in `runs/signoff.csv`, and every run is listed in
-`runs/runs.csv`.
+The table compares the specification's targets with the figures of the
+sign-off run on release 2.0's layout before the ECO stage's slew repair
+(`signoff run signoff/timc.toml` at commit 68a4de9's flow), beside those of
+release 1.1's run of record. The run of record of release 2.0 replaces them.
 
-| Target | Specification | Measured on release 1.1 | Run, commit |
+| Target | Specification | Release 2.0 (before the slew repair) | Release 1.1 (record-1.1) |
 |---|---|---|---|
-| Sample clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | +6.6 ps (TT +94.4, FF +137.9); shift mode +634.8 ps at SS | record-1.1, b97eb0b |
-| Hold at SS and FF | slack at least 0 | +3.2 ps at FF, +17.6 ps at SS, +10.3 ps at TT; shift mode the same | record-1.1, b97eb0b |
-| Port register skew | within 44.45 ps of the mean (signoff) | 22.7 ps at SS | record-1.1, b97eb0b |
-| Clock slew at TT | at most 60 ps (signoff) | 30.5 ps | record-1.1, b97eb0b |
-| Latency, converter to DDC | at most 7 cycles | 6 cycles (bench test=workload) | record-1.1, b97eb0b |
-| Throughput | 8 samples a cycle | 8 (bench test=workload) | record-1.1, b97eb0b |
-| Adaptation block, TAPS = 4 | at most 9,000 + 2,048 | 10,617 cycles (budget 8,569 beyond the capture) | record-1.1, b97eb0b |
-| Cells | about 52,000 (ceiling 104,000) | 49,469 synthesized with the edit (46,115 logic), 54,918 placed | record-1.1, b97eb0b |
-| ECO size (own goals) | at most 6 cells added, 0 removed or moved, 40 nets rerouted | 6 added, 0 removed, moved or resized, 17 nets rerouted, no clock wire changed | record-1.1, b97eb0b |
-| Outline | about 2:1 at 54%; die 22,800 to 23,300 um2 | die 213.408 x 109.08 um = 23,279 um2; core 2.00:1, 60.0% routed | record-1.1, b97eb0b |
-| SLVT share | at most 32% of cells | 1.62% (RVT 64.97%, LVT 33.41%) | record-1.1, b97eb0b |
-| Flops behind clock gates | at least 90% | 99.01% (5,893 of 5,952) | record-1.1, b97eb0b |
-| Idle power, SS / TT | at most 15% of full load | 12.9% / 9.3% (1.80 of 13.93 mW, 1.57 of 16.86 mW) | record-1.1, b97eb0b |
-| Partial-load power, SS / TT | at most 85% of full load | 72.5% / 71.1% | record-1.1, b97eb0b |
-| Static IR drop | at most 3% per rail | 0.97% VDD, 0.73% VSS (each SRAM at its view's power plus 3 mW) | record-1.1, b97eb0b |
-| Power at TT, with SRAMs | (none) | 41.43 mW (SRAMs 24.66 mW, estimate; leakage 0.562 mW) | record-1.1, b97eb0b |
-| DRC | no class beyond a stock block's | 0 violations | record-1.1, b97eb0b |
-| Signal routing layers | M1 to M7, M8 and M9 for power | held by signoff's routing check and `make check-floorplan` | record-1.1, b97eb0b |
-| Bench quality | (signoff) | patched bench: coverage 99.59% of lines, 99.08% of branches; mutants 28 of 30, 17 of 20 in control logic, four of the five survivors proved equivalent (`make proofs`); planted fault caught | record-1.1, b97eb0b |
-| Sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS, 30 passed; release 1.0 in the same run: SIGNOFF PASS, 28 passed; `make signoff` exit 0 | record-1.1, b97eb0b |
-| Release bars | SIGNOFF PASS with `--release` | release 1.1: SIGNOFF PASS, 31 passed; release 1.0: SIGNOFF PASS, 29 passed; record check 27 of 27; every own check and proof passed; `make signoff` exit 0 | release-1.1, 4b95e89 |
-
-The power ratios come from the testbench's idle, partial and workload runs
-on the final netlist with its extracted parasitics (`scripts/power_ratios.sh`,
-an own check), on the standard cells alone, since the SRAMs' view is typical
-only. The power table with the SRAMs apart is in `doc/integration.rst`,
-section 9.
+| Sample clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | +6.6 ps (TT +91.4, FF +135.8); shift +617.5 ps at SS | +6.6 ps |
+| Hold at SS and FF | slack at least 0 | +8.7 ps at FF, +22.8 at SS, +14.5 at TT | +3.2 ps at FF |
+| Port register skew | within 44.45 ps of the mean | 21.3 ps | 22.7 ps |
+| Clock slew at TT | at most 60 ps | 54.0 ps | 30.5 ps |
+| Signal slew | at most 320 ps | 44 pins over (fixed by the ECO stage) | met |
+| Latency, throughput | at most 7 cycles, 8 samples a cycle | 6 cycles, 8 | 6, 8 |
+| Cells | about 52,000 (ceiling 104,000) | 49,563 synthesized (46,251 logic), 53,658 placed | 49,469, 54,918 |
+| Flops | (none) | 5,935 | 5,952 |
+| Outline | die 22,800 to 23,300 um2 | 213.408 x 109.08 um = 23,279 um2, 59.0% utilization | the same |
+| Static IR drop | at most 3% | 1.03% | 0.97% |
+| Standard-cell power, full load at TT | at most 15.17 mW (release 2.0's own target) | 15.89 mW, open | 16.86 mW |
+| Idle and partial load | at most 15% and 85% of full | 13.0% / 9.3%, 72.2% / 70.8% at SS / TT | 12.9% / 9.3%, 72.5% / 71.1% |
+| DRC | no class beyond a stock block's | 0 violations | 0 |
+| Bench quality | (signoff) | coverage 99.59% of lines, 99.53% of branches; mutants 28 of 30, 17 of 20 in control logic | 99.59%, 99.08%; 28 of 30 |
 
 ## Closed and open
 
-Closed in release 1.1 (runs bank-free, record-1.1 and release-1.1): the
-generation wrap, in which the engine could take a snapshot corrected by taps
-256 generations old; the hold optimism of the views at the DDC (up to 23.1 ps at SS and
-10.7 ps at FF in release 1.0), by an early Liberty view at each corner; the
-two SRAM power estimates, whose factor of about two is the 3 mW for each
-SRAM that sign-off adds for IR analysis on top of the view's 12.66 mW
-(`doc/integration.rst`, section 9); the stale-bank cases of `u_snap0` (kept
-at completion, stale as it fills, a swap inside a `FREEZE` read-back), now
-parts of run rare, each of which fails on release 1.0's RTL; the free term
-stuck at 0 as a planted fault that run rare catches; four of the five
-surviving mutants, proved equal to the RTL (`doc/verification.rst`, section
-6); and one `make signoff` that passes from end to end, with and without the
-release bars (runs record-1.1 and release-1.1). Closed in release 1.0 (run
-input-gate): the port-register skew, idle power, the die-area goal,
-the bridge's wait after a configuration reset, the hand-off views and the
-scan chain order. Nothing stands in `signoff/pending`.
+Closed in release 2.0: release 1.1 folded into the source with one
+testbench; the engine's unreachable read path from `u_snap1` removed on the
+strength of a proof; the planted fault of the free term in the main
+configuration; scan chains within one clock gate's subtree (scan-path hold
+buffers 2,188 to 81 on the placed screen); a clock tree of BUFx4 and BUFx8
+(1.18 mW less at full load and TT on the placed screen). Closed in release
+1.1 and 1.0 as listed at their release commits.
 
-Still open, as weaknesses listed in `doc/design_review.rst`,
-`doc/verification.rst` and the integration notes rather than as failed
-checks:
+Still open:
 
+- full-load standard-cell power at TT is 15.89 mW against the 15.17 mW of a
+  10% cut (`signoff/pending`, `power_full_load`); a shorter clock tree broke
+  setup in every form tried, and stage 3 cannot take the product cut's
+  adder (`runs/2026-12-25-power-screens.rst`);
+- release 2.0's run of record and release run, on the layout with the slew
+  repair;
 - mutant 95 of the bridge survives: it moves `reg_ack` of a request queued
   behind a cut-off buffer read by one `cfg_clk` cycle, a latency that the
-  interface specification does not fix, so no test of the specification
-  can catch it (`make proof-bridge` gives the counterexample and ends in
-  PROOF FAIL);
-- the proof of mutant 94 holds with `scan_en` at 0 only, and two steps of
-  the Booth proofs' composition rest on reasoning; signoff still counts all
-  five survivors, since it reads no outside proof;
-- run rare of the patched testbench fails its mean check with seeds 3 and 7
-  (one master saturates after 254 random commits); the bench runs seed 6;
+  interface specification does not fix (`make proof-bridge` gives the
+  counterexample and ends in PROOF FAIL);
+- the proof of mutant 94 holds with `scan_en` at 0 only, two steps of the
+  Booth proofs' composition rest on reasoning, and the proof that the engine
+  never needs `u_snap1` assumes `scan_en` at 0; signoff still counts all five
+  survivors, since it reads no outside proof;
+- run rare fails its mean check with seeds 3 and 7 (one master saturates
+  after 254 random commits); the bench runs seed 6;
 - no run fills `u_snap1` across a swap, and the freeing edge is pinned only
   to within the spacing of the `BANK_STATUS` reads;
-- the branch in which the engine reads `u_snap1` is no longer reached and
-  stays in the coverage count;
+- the power figures take the clock pins at an ideal edge, so the larger
+  slews of the smaller clock buffers are not charged;
 - the SRAM figures rest on its typical-only view, whose clock energy does
   not follow the chip enable;
 - the view check times the block with the same OpenSTA as the views'
-  writer, so it cannot catch an error that both share, and the doctored-view
-  test ran on release 1.0's layout;
+  writer, so it cannot catch an error that both share;
 - the placement of four instances in a transceiver is derived from the pin
   counts and the grid, and no parent layout was built;
-- the proof of mutant 95's effect models the buffers' register port and one
-  phase of the two clocks, and the proofs cover four taps only.
+- the bridge proof models the buffers' register port and one phase of the
+  two clocks, and the proofs cover four taps only.
 
 ## Hand-off views
 
-`make eco-views` builds the hand-off views of release 1.1 into
-`build/timc_eco/views/`, and `make views` those of release 1.0 into
-`build/timc/views/` (or `views/` of the folder given as `BUILD`), each with
-the build folder and commit that made it in its header:
+`make views` builds the hand-off views into `build/timc/views/` (or `views/`
+of the folder given as `BUILD`), each with the build folder and commit that
+made it in its header:
 
 | File | Content |
 |---|---|
@@ -213,37 +179,37 @@ the build folder and commit that made it in its header:
 `make check-views` holds the views to the final database, its parasitics and
 the interface specification's pin table, compares the early arcs with the
 earliest flat arrival, and times the block in a parent session from both
-views. `make signoff` runs it on both layouts. The integration notes
-(`doc/integration.rst`) give the outline, pins, supplies, clocks, port
-budgets, resets, scan, power, which view serves setup and which hold, the
-placement of four instances and what the views leave out.
+views. `make signoff` runs it. The integration notes (`doc/integration.rst`)
+give the outline, pins, supplies, clocks, port budgets, resets, scan, power,
+which view serves setup and which hold, the placement of four instances and
+what the views leave out.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run signoff/timc.toml --only lock,design,bench,mutants,coverage`,
-the design and bench checks of the patched release 1.1 sources
-(`signoff/timc_eco.toml --only lock,design,bench`), the flow through global
-placement with its constraint and supply checks, the early sign-off run on
-the placed database, the floorplan check and the four-state check, with the
-bench checks and the flow side by side (`make -j 3`). From a clean checkout
-with an empty HOME, `.ci/run` took 948 s (16 min) at commit 66af2e7, with
-nothing else running. `make signoff`
-rebuilds release 1.0 to GDS, builds the ECO of release 1.1 on it, builds the
-views of both, signs off both configurations side by side and then runs the
-project's own checks on both layouts and the proofs of the surviving mutants
-(`make proofs`, about 4 minutes, which CI does not run;
-`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release`
-applies the release bars). The mutants, coverage and planted fault of the
-patched sources run there. `make image` and `make eco-image` draw the
-pictures in `runs/`. Each stage saves a database under `build/timc/` or
-`build/timc_eco/`, and `make` redoes a stage only when the content of its
-scripts or sources has changed, not their dates.
+the flow through global placement with its constraint and supply checks, the
+early sign-off run on the placed database, the floorplan check and the
+four-state check, with the bench checks and the flow side by side
+(`make -j 3`). From a clean checkout of commit cb43324 with an empty HOME, `.ci/run` passed in 1,105 s (18 min), while a flow stage ran on the same cores. `make signoff` rebuilds the block from synthesis to
+GDS with fourteen threads on cores 0 to 13, builds the views, and then runs
+signoff on cores 0 to 7 while the project's own checks and the proofs of the
+surviving mutants (`make proofs`) run on cores 8 to 14
+(`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`,
+`SIGNOFF_FLAGS=--release` applies the release bars). The mutants, coverage
+and planted fault run there. `make power-breakdown` gives the power by unit
+and group on the placed database after the clock tree, and
+`make power-breakdown-routed` on the final layout. `make image` draws the
+pictures in `runs/`. Each stage saves a database under `build/timc/`, and
+`make` redoes a stage only when the content of its scripts or sources has
+changed, not their dates.
 
 The RTL was frozen at commit 7293884. Since then `rtl/timc_array.sv` changed
-twice, each for a report named in its commit message and in the run record
-of run input-gate (commits b4eaf2a and 9681482). Release 1.1 changes the RTL
-only through `eco/rtl.patch`.
+twice for release 1.0, each for a report named in its commit message and in
+the run record of run input-gate (commits b4eaf2a and 9681482). Release 2.0
+folds release 1.1's free term into `rtl/timc_capture.sv` (commit c4265cf)
+and ties the engine's bank select to `u_snap0` on the strength of
+`make proof-snap1` (commit 80228c0).
 
 The project needs these tools, installed on the build machine:
 
@@ -268,25 +234,24 @@ once on a deliberately broken input and failed.
 | Constraints, macros, supplies | `make ci-report` | no unconstrained endpoint or unmatched constraint |
 | Clock gating | `scripts/clock_gating.sh NETLIST` | at least 90% of flops gated |
 | Vt mix | `scripts/vt_mix.sh NETLIST_OR_ODB` | at most 32% SLVT |
-| Power ratios | `scripts/power_ratios.sh NETLIST [SPEF]` | idle at most 15%, partial load at most 85% of full load |
+| Power | `scripts/power_ratios.sh NETLIST [SPEF]` | full load at TT at most 15.17 mW; idle at most 15%, partial load at most 85% of full load |
 | Scan shift through every chain | `make scan-shift` | each `scan_out` repeats its `scan_in` after exactly the chain's length |
 | Hand-off views | `make check-views` | LEF against the database and the pin table; late and early Liberty arcs within 2 ps or 2% of flat timing at SS and FF; a parent's timing equal to the views' |
-| ECO clock wiring | `scripts/compare_wiring.py` (part of `make eco-layout`) | no clock net's wiring differs from release 1.0's |
-| Surviving mutants | `make proofs` (`make proof-booth`, `make proof-engine`) | mutants 6, 23, 92 and 94 equal to the RTL, each counter-mutant of the same line refuted |
+| Surviving mutants and the tie | `make proofs` (`make proof-booth`, `make proof-engine`, `make proof-snap1`) | mutants 6, 23, 92 and 94 equal to the RTL, each counter-mutant of the same line refuted; the engine never needs `u_snap1`, and the counter-mutant in which capture prefers the higher bank fails |
 
-In run record-1.1 `make signoff` ran every own check on both layouts. On the
-ECO's layout: SCAN PASS (8 chains, 5,952 flops), XCHECK PASS on the patched
-RTL, `check_floorplan: clean`, CHECK VIEWS PASS (1,391 LEF figures, 1,752
-timing figures and 1,248 parent figures a corner, largest difference 1.03 ps
-for late and early arcs alike), VT PASS (1.62% SLVT), GATING PASS (99.01%),
-POWER PASS (idle 12.9% and 9.3%, partial 72.5% and 71.1% of full load at SS
-and TT) and the two proofs, PROOF PASS booth and PROOF PASS engine. On
-release 1.0's layout the same seven checks passed with the same figures.
-`scripts/compare_wiring.py` gave WIRING PASS in run bank-free (0 of 1,075
-clock nets changed) and failed, as intended, on a DEF with one point of the
-`cfg_clk` wiring moved. Each proof runs beside a counter-mutant that must
-fail, and the proofs were also seen to fail on a doctored tree, row adder
-and sticky bit, and with a solver missing.
+The power check fails above 15.17 mW at full load and TT (on release 1.1's
+routed netlist it printed `POWER FAIL: full-load power at TT is 16.860740
+mW, above 15.17 mW`), and a miss can stand only as `POWER OPEN` under its
+own row `power_full_load` in `signoff/pending`. `make power-breakdown`
+is a report, not a check, and fails on a missing SPEF or a dump cut before
+its window ends.
+
+Release 2.0's own checks ran on the layout before the slew repair: SCAN
+PASS (8 chains, 5,935 flops), XCHECK PASS, `check_floorplan: clean`, CHECK
+VIEWS PASS (1,248 parent figures a corner, 0 misses), and the power check,
+which gave the figures above and failed on the full-load target before the
+target's row stood in `signoff/pending`. Each proof runs beside a
+counter-mutant that must fail.
 
 ## Layout of the repository
 
@@ -297,10 +262,9 @@ and sticky bit, and with a solver missing.
 | `tb/` | self-checking testbench and reference model |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | synthesis settings and the Tcl stages from floorplan to GDS |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the power breakdown |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, verification, integration notes |
 | `runs/` | run table, run records and layout pictures |
-| `tests/` | inputs and harnesses of the own checks, and the planted faults |
-| `eco/` | RTL and testbench patches of release 1.1 |
-| `formal/` | proofs of the surviving mutants |
+| `tests/` | inputs and harnesses of the own checks, and the planted fault |
+| `formal/` | proofs of the surviving mutants and of the engine's bank |
