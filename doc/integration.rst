@@ -17,14 +17,15 @@ and is controlled through a register port on its north edge. Its ports,
 registers and handshakes are given in the timc interface specification, and
 its function in the timc specification.
 
-Release 1.1 is the layout of release 1.0 with a functional ECO in the
-capture unit (six cells added, the nets with new pins rerouted), so outline,
-pins, supplies, clocks and blockages are those of release 1.0. Its views are
-built by ``make eco-views`` into ``build/timc_eco/views/``, and ``make
-views`` still gives those of release 1.0. The figures in these notes come
-from run input-gate (commit 68995ee), the run of record of release 1.0, unless
-a table names run bank-free, the run of record of release 1.1. Each table
-names its run, so that a later run can replace its figures.
+Release 2.0 is a full build of the same design with lower standard-cell
+power. It keeps the outline, pins, supplies, SRAM placement and power grid
+of releases 1.0 and 1.1, so a parent built for them takes it unchanged, but
+its clock tree, scan chains and timing views are new. Its views are built by
+``make views`` into ``build/timc/views/``. The figures in these notes come
+from the build of release 2.0 (run build-2.0) where a table names it, and
+otherwise from run input-gate (commit 68995ee), the run of record of release
+1.0, whose outline, pins, supplies and blockages release 2.0 shares. Each
+table names its run, so that a later run can replace its figures.
 
 2. Hand-off views
 -----------------
@@ -231,7 +232,8 @@ register. The parent treats them as asynchronous and adds no timing path
 between them.
 
 The clock insertion delays inside the block are listed below. They were
-measured on the routed block of run input-gate, flat, one corner at a time,
+measured on the routed block of run build-2.0 (``make check-views``), flat,
+one corner at a time,
 without derates and with an ideal edge at the clock pin, which are the
 conditions of the views. The register mean is the mean arrival at every
 register's clock pin, the reference from which the port budgets count. The
@@ -240,10 +242,10 @@ earliest ``clk`` sinks are the SRAM clock pins.
 =========  ======  ===============  =============  =============
 Clock      Corner  Earliest sink    Latest sink    Register mean
 =========  ======  ===============  =============  =============
-clk        SS      265.7 ps         473.3 ps       385.7 ps
-clk        FF      161.0 ps         278.2 ps       232.3 ps
-cfg_clk    SS      111.6 ps         121.1 ps       115.8 ps
-cfg_clk    FF      66.4 ps          72.2 ps        68.8 ps
+clk        SS      353.8 ps         575.4 ps       448.1 ps
+clk        FF      202.4 ps         319.6 ps       255.7 ps
+cfg_clk    SS      121.8 ps         134.0 ps       128.1 ps
+cfg_clk    FF      70.0 ps          77.4 ps        73.5 ps
 =========  ======  ===============  =============  =============
 
 The parent balances each instance's ``clk`` pin so that the block's register
@@ -291,31 +293,31 @@ on its own clock.
 9. Power
 --------
 
-The power of run input-gate is listed below. Both columns come from the
-testbench's idle, partial and workload runs on the final netlist with its
-extracted parasitics (``scripts/power_ratios.sh``, and its report script for
-the SRAMs), at SS and TT. The SRAM column is the four SRAMs together, from the
-SRAM's typical-only Liberty at every corner, so it is an estimate. The power
-ratios of the specification are taken on the standard cells alone.
+The power of release 2.0 is listed below, from run build-2.0, with
+release 1.1's standard cells (run record-1.1) beside it. Both columns come
+from the testbench's idle, partial and workload runs on the final netlist
+with its extracted parasitics (``scripts/power_ratios.sh``, and its report
+script for the SRAMs), at SS and TT. The SRAM column is the four SRAMs
+together, from the SRAM's typical-only Liberty at every corner, so it is an
+estimate. The power ratios of the specification are taken on the standard
+cells alone.
 
-=======  ======  =======================  ===================  ===========
-Load     Corner  Standard cells (mW)      SRAMs (mW)           Run
-=======  ======  =======================  ===================  ===========
-idle     SS      1.80                     12.62 (estimate)     input-gate
-idle     TT      1.57                     12.62 (estimate)     input-gate
-partial  SS      10.09                    12.62 (estimate)     input-gate
-partial  TT      11.99                    12.62 (estimate)     input-gate
-full     SS      13.93                    12.63 (estimate)     input-gate
-full     TT      16.86                    12.63 (estimate)     input-gate
-=======  ======  =======================  ===================  ===========
+=======  ======  ===================  ===================  ===================
+Load     Corner  Standard cells (mW)  Release 1.1 (mW)     SRAMs (mW)
+=======  ======  ===================  ===================  ===================
+idle     SS      1.72                 1.80                 12.62 (estimate)
+idle     TT      1.47                 1.57                 12.62 (estimate)
+partial  SS      9.52                 10.10                12.62 (estimate)
+partial  TT      11.25                11.99                12.62 (estimate)
+full     SS      13.18                13.93                12.63 (estimate)
+full     TT      15.89                16.86                12.63 (estimate)
+=======  ======  ===================  ===================  ===================
 
-Idle power is 12.9% of full load at SS and 9.3% at TT, and partial load is
-72.5% and 71.1%, within the specification's 15% and 85%. On the ECO's layout
-of release 1.1 (run bank-free's layout, checked with ``make eco-own-checks``
-at commit 653f6e1) the same runs gave 1.80, 10.10 and 13.93 mW at SS and
-1.57, 11.99 and 16.86 mW at TT for the standard cells, with the same ratios,
-and the same SRAM figures. The six added cells move no figure of the
-table by more than 0.2 uW.
+Idle power is 13.0% of full load at SS and 9.3% at TT, and partial load is
+72.2% and 70.8%, within the specification's 15% and 85%. The standard cells
+draw 5.8% less at full load and TT than in release 1.1, mostly because the
+clock tree is built of BUFx4 and BUFx8 in place of BUFx12 (run
+power-screens), which is short of the 10% that release 2.0 aimed at.
 
 The SRAM figures barely move between loads because the SRAM view charges
 1.345 pJ on every rise and fall of ``clk`` whatever ``ce_in`` and ``we_in``
@@ -387,27 +389,28 @@ be stopped while ``cfg_clk`` runs, and register requests then wait for it.
 12. Scan
 --------
 
-The design is full scan with eight chains, stitched by location, so their
-lengths and order change with each layout. No chain mixes clocks, so no
-lockup latch is needed. In scan shift mode ``scan_en`` is high, which opens
+The design is full scan with eight chains, stitched by clock gate and
+location, so their lengths and order change with each layout. Each clock
+gate's flops form one group of a chain, so a chain leaves a gate's subtree
+only between groups. No chain mixes clocks, so no lockup latch is needed. In scan shift mode ``scan_en`` is high, which opens
 every clock gate and holds the SRAMs' chip enable low, and both clocks run at
-100 MHz. The chains of run input-gate are listed below, with the output
+100 MHz. The chains of run build-2.0 are listed below, with the output
 polarity that the scan shift simulation on its final netlist found.
 
 =====  =======  ======  ===============
 Chain  Clock    Flops   ``scan_out``
 =====  =======  ======  ===============
-0      clk      839     inverted
-1      clk      839     inverted
-2      clk      840     true
-3      clk      840     true
-4      clk      839     inverted
-5      clk      839     inverted
-6      clk      834     true
+0      clk      836     true
+1      clk      836     true
+2      clk      836     true
+3      clk      836     true
+4      clk      838     true
+5      clk      836     true
+6      clk      835     inverted
 7      cfg_clk  82      true
 =====  =======  ======  ===============
 
-The 5,952 flops are listed in chain order in the view ``timc_scan.txt``.
+The 5,935 flops are listed in chain order in the view ``timc_scan.txt``.
 A chain's polarity follows from its length, since every stage inverts and no
 inverter stands on any chain.
 
