@@ -23,8 +23,11 @@ netlist. `runs/timc_routed.png` shows every routed wire of the same layout and
 synthesis with this flow, and a sign-off run on it (before the ECO stage's
 slew repair) passed every check but `electrical`, where one net broke the
 slew limit on 44 pins, and `record`, whose figures are those of release
-1.1 until a run with `--record`. The ECO stage now buffers such a net again,
-and the run of record follows on the repaired layout. Full-load
+1.1 until a run with `--record`. The ECO stage now buffers such a net again
+(one buffer, 0 slew violations after repair), but its detailed route, which
+walks the whole block, had not converged when it was stopped after its third
+pass (2,045, then 1,327, then 1,322 violations at half of that pass), so the
+run of record on the repaired layout has not run yet. Full-load
 standard-cell power at TT is 15.89 mW, 5.8% below release 1.1's 16.86 mW and
 short of the 10% cut (15.17 mW), which stands open in `signoff/pending` with
 its cause.
@@ -134,8 +137,9 @@ Still open:
   10% cut (`signoff/pending`, `power_full_load`); a shorter clock tree broke
   setup in every form tried, and stage 3 cannot take the product cut's
   adder (`runs/2026-12-25-power-screens.rst`);
-- release 2.0's run of record and release run, on the layout with the slew
-  repair;
+- the ECO stage's reroute after the slew repair, and release 2.0's run of
+  record and release run on that layout; a reroute of only the changed
+  nets, as release 1.1's ECO did, would avoid the whole-block passes;
 - mutant 95 of the bridge survives: it moves `reg_ack` of a request queued
   behind a cut-off buffer read by one `cfg_clk` cycle, a latency that the
   interface specification does not fix (`make proof-bridge` gives the
