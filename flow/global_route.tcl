@@ -24,12 +24,17 @@ global_route \
 # setup and then hold are repaired on them, and only the changed nets are
 # routed again. Without the first step one 78-load net of the correlator
 # ended at 348 ps of slew against the library's 320 ps.
+#
+# The estimate of global routing still falls short of the extracted wire on
+# long nets with many loads: on release 2.0's first build a BUFx10 driving 64
+# OA211x2 over 30 x 22 um read 293 ps here and 411 ps on the routed layout.
+# Slew is therefore repaired with a margin of 25% (to 240 ps).
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 25
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement
