@@ -31,3 +31,5 @@ screen-s13,2026-12-25,cts_repair,-63.59,-63.59,8.28,,,13257,s12 with 63 small ga
 build-2.0,2026-12-25,final,6.60,0,8.70,0,0,23279,release 2.0 from synthesis with fourteen threads: 49563 synthesized and 53658 placed cells; detailed route 0 violations; power check TT 1.474/11.247/15.891 mW and SS 1.718/9.520/13.182 mW
 pre-record-2.0,2026-12-25,signoff,6.6,0,8.7,0,0,23279,signoff run on build-2.0: 28 passed; electrical failed (one net with 44 pins over the 320 ps slew limit) and record (release 1.1's figures); port skew 21.3 ps; clock slew 54.0 ps; IR 1.03%
 eco-slew-2.0,2026-12-25,eco_route,,,,,1322,23279,ECO stage with slew repair on build-2.0: 45 slew violations to 0 with one buffer; whole-block detailed route 2045 then 1327 violations; the third pass ended at half with DRT-1231 (scan pin without access point)
+slew-margin-2.0,2026-12-25,final,6.75,0,8.57,0,0,23279,build-2.0 routed again from global route with slew repaired at a 25% margin (21 nets buffered): detailed route 2 h 23 min in eight passes to 0 violations; ECO stage 0 slew violations and no new wires; 53694 placed cells
+record-2.0,2026-12-25,signoff,6.753,0,8.572,0,0,23279,make signoff --record at 89e558a on slew-margin-2.0: SIGNOFF PASS (28 passed; lock N/A outside the project folder); own checks pass but POWER OPEN at 15.871 mW TT full; proofs pass; exit 0 in 1789 s
