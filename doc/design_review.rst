@@ -399,7 +399,7 @@ that is still open says so. Bench runs are named by their plusargs
        did not fit stage 3's slack. The shortfall against the cut is
        recorded with its cause in ``signoff/pending`` and the README.
      - runs power-breakdown and power-screens, and the final power table of
-       the release build's run of record
+       the release build's run of record (run record-2.0)
    * - P3
      - Clock-gate clones beside their sinks lengthen the ungated tree, each
        with a latch clocked in every cycle, while idle at SS may rise only to
@@ -410,7 +410,7 @@ that is still open says so. Bench runs are named by their plusargs
        smaller buffers lowered the buffers above every gate, which toggle in
        idle, from 0.93 to 0.67 mW on the placed screen.
      - idle, partial and full load at SS and TT on every screen of run
-       power-screens and on the final layout (power check)
+       power-screens and on the final layout (power check, run record-2.0)
    * - P4
      - An SRAM clock gate breaks the clock-tree stage, which takes each macro
        clock pin off the ``clk`` port's net and hangs it on the nearest

@@ -22,7 +22,7 @@ power. It keeps the outline, pins, supplies, SRAM placement and power grid
 of releases 1.0 and 1.1, so a parent built for them takes it unchanged, but
 its clock tree, scan chains and timing views are new. Its views are built by
 ``make views`` into ``build/timc/views/``. The figures in these notes come
-from the build of release 2.0 (run build-2.0) where a table names it, and
+from release 2.0's run of record (run record-2.0) where a table names it, and
 otherwise from run input-gate (commit 68995ee), the run of record of release
 1.0, whose outline, pins, supplies and blockages release 2.0 shares. Each
 table names its run, so that a later run can replace its figures.
@@ -232,7 +232,7 @@ register. The parent treats them as asynchronous and adds no timing path
 between them.
 
 The clock insertion delays inside the block are listed below. They were
-measured on the routed block of run build-2.0 (``make check-views``), flat,
+measured on the routed block of run record-2.0 (``make check-views``), flat,
 one corner at a time,
 without derates and with an ideal edge at the clock pin, which are the
 conditions of the views. The register mean is the mean arrival at every
@@ -242,9 +242,9 @@ earliest ``clk`` sinks are the SRAM clock pins.
 =========  ======  ===============  =============  =============
 Clock      Corner  Earliest sink    Latest sink    Register mean
 =========  ======  ===============  =============  =============
-clk        SS      353.8 ps         575.4 ps       448.1 ps
-clk        FF      202.4 ps         319.6 ps       255.7 ps
-cfg_clk    SS      121.8 ps         134.0 ps       128.1 ps
+clk        SS      354.4 ps         574.9 ps       448.8 ps
+clk        FF      202.9 ps         319.4 ps       256.1 ps
+cfg_clk    SS      121.5 ps         133.9 ps       128.0 ps
 cfg_clk    FF      70.0 ps          77.4 ps        73.5 ps
 =========  ======  ===============  =============  =============
 
@@ -293,29 +293,31 @@ on its own clock.
 9. Power
 --------
 
-The power of release 2.0 is listed below, from run build-2.0, with
+The power of release 2.0 is listed below, from run record-2.0, with
 release 1.1's standard cells (run record-1.1) beside it. Both columns come
 from the testbench's idle, partial and workload runs on the final netlist
 with its extracted parasitics (``scripts/power_ratios.sh``, and its report
 script for the SRAMs), at SS and TT. The SRAM column is the four SRAMs
 together, from the SRAM's typical-only Liberty at every corner, so it is an
-estimate. The power ratios of the specification are taken on the standard
-cells alone.
+estimate. It was taken on run build-2.0's netlist and not again on run
+record-2.0's, since the view charges only the clock and the chip and write
+enables, whose activity is the same in both. The power ratios of the
+specification are taken on the standard cells alone.
 
 =======  ======  ===================  ===================  ===================
 Load     Corner  Standard cells (mW)  Release 1.1 (mW)     SRAMs (mW)
 =======  ======  ===================  ===================  ===================
-idle     SS      1.72                 1.80                 12.62 (estimate)
+idle     SS      1.71                 1.80                 12.62 (estimate)
 idle     TT      1.47                 1.57                 12.62 (estimate)
-partial  SS      9.52                 10.10                12.62 (estimate)
+partial  SS      9.51                 10.10                12.62 (estimate)
 partial  TT      11.25                11.99                12.62 (estimate)
-full     SS      13.18                13.93                12.63 (estimate)
-full     TT      15.89                16.86                12.63 (estimate)
+full     SS      13.15                13.93                12.63 (estimate)
+full     TT      15.87                16.86                12.63 (estimate)
 =======  ======  ===================  ===================  ===================
 
 Idle power is 13.0% of full load at SS and 9.3% at TT, and partial load is
-72.2% and 70.8%, within the specification's 15% and 85%. The standard cells
-draw 5.8% less at full load and TT than in release 1.1, mostly because the
+72.3% and 70.9%, within the specification's 15% and 85%. The standard cells
+draw 5.9% less at full load and TT than in release 1.1, mostly because the
 clock tree is built of BUFx4 and BUFx8 in place of BUFx12 (run
 power-screens), which is short of the 10% that release 2.0 aimed at.
 
@@ -394,7 +396,7 @@ location, so their lengths and order change with each layout. Each clock
 gate's flops form one group of a chain, so a chain leaves a gate's subtree
 only between groups. No chain mixes clocks, so no lockup latch is needed. In scan shift mode ``scan_en`` is high, which opens
 every clock gate and holds the SRAMs' chip enable low, and both clocks run at
-100 MHz. The chains of run build-2.0 are listed below, with the output
+100 MHz. The chains of run record-2.0 are listed below, with the output
 polarity that the scan shift simulation on its final netlist found.
 
 =====  =======  ======  ===============
