@@ -11,31 +11,26 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 
 ![Floorplan of the routed block of release 2.0](runs/timc_floorplan.png)
 
-The picture is the floorplan of release 2.0's routed block,
-drawn by `make image` on the build before the slew repair: the four SRAMs, the correction
+The picture is the floorplan of release 2.0's routed block (run
+record-2.0), drawn by `make image`: the four SRAMs, the correction
 array, the adaptation engine and the register logic, each in its own colour.
 A standard cell takes its unit from its instance name or the module wire it
 drives, and a gate that synthesis left unnamed from its neighbours in the
 netlist. `runs/timc_routed.png` shows every routed wire of the same layout and
 `runs/timc_placed.png` the placed cells.
 
-**Release 2.0 is built but not yet signed off.** Its layout was built from
-synthesis with this flow, and a sign-off run on it (before the ECO stage's
-slew repair) passed every check but `electrical`, where one net broke the
-slew limit on 44 pins, and `record`, whose figures are those of release
-1.1 until a run with `--record`. The ECO stage now buffers such a net again
-(one buffer, 0 slew violations after repair), but its detailed route, which
-walks the whole block, had not converged when it was stopped after its third
-pass (2,045, then 1,327, then 1,322 violations at half of that pass), so the
-run of record on the repaired layout has not run yet. Full-load
-standard-cell power at TT is 15.89 mW, 5.8% below release 1.1's 16.86 mW and
-short of the 10% cut (15.17 mW), which stands open in `signoff/pending` with
-its cause.
+**Release 2.0 passed sign-off with one own target open.** Its layout was
+built from synthesis with this flow, and its run of record (record-2.0)
+ended in SIGNOFF PASS with every own check passed but one: full-load standard-cell power at TT is
+15.87 mW, 5.9% below release 1.1's 16.86 mW and short of the 10% cut
+(15.17 mW) that release 2.0 aimed at, which stands open in
+`signoff/pending` with its cause.
 
 ## Release
 
-Release 2.0 is not yet cut. Release 1.1 is commit 4b95e89 and
-release 1.0 is commit 0412d58.
+Release 2.0 is the commit that brings this paragraph; its release run is
+recorded in `runs/2026-12-25-release-2.0.rst`. Release 1.1 is commit 4b95e89
+and release 1.0 is commit 0412d58.
 
 **What release 2.0 is and why.** Release 2.0 is the block's next full build,
 made to lower the standard cells' power with the same function, ports,
@@ -72,19 +67,20 @@ netlist with its extracted parasitics (`scripts/power_ratios.sh`), and the
 four SRAMs' power as the estimate of their typical-only view, which is the
 same in both releases.
 
-| Load | Corner | Release 1.1 (record-1.1), mW | Release 2.0 (build before the slew repair), mW | Change | SRAMs (estimate), mW |
+| Load | Corner | Release 1.1 (record-1.1), mW | Release 2.0 (record-2.0), mW | Change | SRAMs (estimate), mW |
 |---|---|---|---|---|---|
-| idle | SS | 1.80 | 1.72 | -4.6% | 12.62 |
+| idle | SS | 1.80 | 1.71 | -5.2% | 12.62 |
 | idle | TT | 1.57 | 1.47 | -6.2% | 12.62 |
-| partial | SS | 10.10 | 9.52 | -5.7% | 12.62 |
+| partial | SS | 10.10 | 9.51 | -5.8% | 12.62 |
 | partial | TT | 11.99 | 11.25 | -6.2% | 12.62 |
-| full | SS | 13.93 | 13.18 | -5.4% | 12.63 |
-| full | TT | 16.86 | 15.89 | -5.8% | 12.63 |
+| full | SS | 13.93 | 13.15 | -5.6% | 12.63 |
+| full | TT | 16.86 | 15.87 | -5.9% | 12.63 |
 
-Idle is 13.0% of full load at SS and 9.3% at TT, and partial load 72.2% and
-70.8%, within the specification's 15% and 85%. The release 2.0 column is the
-power check on the routed layout before the ECO stage's slew repair, which
-added one buffer.
+Idle is 13.0% of full load at SS and 9.3% at TT, and partial load 72.3% and
+70.9%, within the specification's 15% and 85%. The change is taken on the
+unrounded figures of the run records. The SRAM column was taken on run
+build-2.0's netlist, since the view charges only the clock and the enables,
+whose activity is the same in the final build.
 
 **How each release is built.** Each release builds from its own commit
 with `make signoff`, which rebuilds every result from committed files:
@@ -99,27 +95,34 @@ with `make signoff`, which rebuilds every result from committed files:
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of the
-sign-off run on release 2.0's layout before the ECO stage's slew repair
-(`signoff run signoff/timc.toml` at commit 68a4de9's flow), beside those of
-release 1.1's run of record. The run of record of release 2.0 replaces them.
+The table compares the specification's targets with the figures of release
+2.0's run of record (record-2.0, `make signoff SIGNOFF_FLAGS=--record` at
+commit 89e558a on run slew-margin-2.0's layout), beside those of release
+1.1's run of record.
 
-| Target | Specification | Release 2.0 (before the slew repair) | Release 1.1 (record-1.1) |
+| Target | Specification | Release 2.0 (record-2.0) | Release 1.1 (record-1.1) |
 |---|---|---|---|
-| Sample clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | +6.6 ps (TT +91.4, FF +135.8); shift +617.5 ps at SS | +6.6 ps |
-| Hold at SS and FF | slack at least 0 | +8.7 ps at FF, +22.8 at SS, +14.5 at TT | +3.2 ps at FF |
-| Port register skew | within 44.45 ps of the mean | 21.3 ps | 22.7 ps |
-| Clock slew at TT | at most 60 ps | 54.0 ps | 30.5 ps |
-| Signal slew | at most 320 ps | 44 pins over (fixed by the ECO stage) | met |
+| Sample clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | +6.75 ps (TT +91.3, FF +135.6); shift +615.5 ps at SS | +6.6 ps |
+| Hold at SS and FF | slack at least 0 | +8.57 ps at FF, +23.1 at SS, +14.9 at TT | +3.2 ps at FF |
+| Port register skew | within 44.45 ps of the mean | 21.0 ps | 22.7 ps |
+| Clock slew at TT | at most 60 ps | 54.3 ps | 30.5 ps |
+| Signal slew | at most 320 ps | met | met |
 | Latency, throughput | at most 7 cycles, 8 samples a cycle | 6 cycles, 8 | 6, 8 |
-| Cells | about 52,000 (ceiling 104,000) | 49,563 synthesized (46,251 logic), 53,658 placed | 49,469, 54,918 |
+| Cells | about 52,000 (ceiling 104,000) | 49,563 synthesized (46,251 logic), 53,694 placed | 49,469, 54,918 |
 | Flops | (none) | 5,935 | 5,952 |
-| Outline | die 22,800 to 23,300 um2 | 213.408 x 109.08 um = 23,279 um2, 59.0% utilization | the same |
+| Outline | die 22,800 to 23,300 um2 | 213.408 x 109.08 um = 23,279 um2, 59.0% utilization | the same outline |
 | Static IR drop | at most 3% | 1.03% | 0.97% |
-| Standard-cell power, full load at TT | at most 15.17 mW (release 2.0's own target) | 15.89 mW, open | 16.86 mW |
-| Idle and partial load | at most 15% and 85% of full | 13.0% / 9.3%, 72.2% / 70.8% at SS / TT | 12.9% / 9.3%, 72.5% / 71.1% |
+| Standard-cell power, full load at TT | at most 15.17 mW (release 2.0's own target) | 15.87 mW, open | 16.86 mW |
+| Idle and partial load | at most 15% and 85% of full | 13.0% / 9.3%, 72.3% / 70.9% at SS / TT | 12.9% / 9.3%, 72.5% / 71.1% |
 | DRC | no class beyond a stock block's | 0 violations | 0 |
-| Bench quality | (signoff) | coverage 99.59% of lines, 99.53% of branches; mutants 28 of 30, 17 of 20 in control logic | 99.59%, 99.08%; 28 of 30 |
+| Bench quality | (signoff) | coverage 99.59% of lines, 99.53% of branches; mutants 28 of 30, 17 of 20 in control logic | 99.59%, 99.08%; 28 of 30, 17 of 20 |
+
+The first build of release 2.0 (run build-2.0) routed clean but broke the
+slew limit on one net of 64 loads whose global-route estimate was 293 ps
+and its extracted slew 411 ps; an ECO route of one buffer did not converge
+(run eco-slew-2.0). The global-route stage now repairs slew with a 25%
+margin, and the layout was routed again from there
+(`runs/2026-12-25-release-2.0.rst`, section 2).
 
 ## Closed and open
 
@@ -128,18 +131,24 @@ testbench; the engine's unreachable read path from `u_snap1` removed on the
 strength of a proof; the planted fault of the free term in the main
 configuration; scan chains within one clock gate's subtree (scan-path hold
 buffers 2,188 to 81 on the placed screen); a clock tree of BUFx4 and BUFx8
-(1.18 mW less at full load and TT on the placed screen). Closed in release
+(1.18 mW less at full load and TT on the placed screen); slew repaired at
+global route with a margin, so that the routed block meets the slew limit
+without a rewiring ECO; release 2.0's run of record. Closed in release
 1.1 and 1.0 as listed at their release commits.
 
 Still open:
 
-- full-load standard-cell power at TT is 15.89 mW against the 15.17 mW of a
+- full-load standard-cell power at TT is 15.87 mW against the 15.17 mW of a
   10% cut (`signoff/pending`, `power_full_load`); a shorter clock tree broke
   setup in every form tried, and stage 3 cannot take the product cut's
   adder (`runs/2026-12-25-power-screens.rst`);
-- the ECO stage's reroute after the slew repair, and release 2.0's run of
-  record and release run on that layout; a reroute of only the changed
-  nets, as release 1.1's ECO did, would avoid the whole-block passes;
+- the ECO stage's rewiring path (hold repair, late port registers, slew)
+  routes the whole block, which did not converge on release 2.0's first
+  build; release 2.0 needed no new wires there, and a reroute of only the
+  changed nets, as release 1.1's ECO did, is not in the stage;
+- run record-2.0 ran from a clone outside the project's folder, so its lock
+  check found no locked files and was not applicable; the release run
+  compared them;
 - mutant 95 of the bridge survives: it moves `reg_ack` of a request queued
   behind a cut-off buffer read by one `cfg_clk` cycle, a latency that the
   interface specification does not fix (`make proof-bridge` gives the
@@ -250,12 +259,12 @@ own row `power_full_load` in `signoff/pending`. `make power-breakdown`
 is a report, not a check, and fails on a missing SPEF or a dump cut before
 its window ends.
 
-Release 2.0's own checks ran on the layout before the slew repair: SCAN
-PASS (8 chains, 5,935 flops), XCHECK PASS, `check_floorplan: clean`, CHECK
-VIEWS PASS (1,248 parent figures a corner, 0 misses), and the power check,
-which gave the figures above and failed on the full-load target before the
-target's row stood in `signoff/pending`. Each proof runs beside a
-counter-mutant that must fail.
+In run record-2.0 the own checks gave SCAN PASS (8 chains, 5,935 flops),
+XCHECK PASS, `check_floorplan: clean`, CHECK VIEWS PASS, VT PASS (2.03%
+SLVT), GATING PASS (5,876 of 5,935 flops gated) and `POWER OPEN:
+full-load power at TT is 15.870520 mW, above 15.17 mW, listed in
+signoff/pending as power_full_load`, and the proofs PROOF PASS booth,
+engine and snap1. Each proof runs beside a counter-mutant that must fail.
 
 ## Layout of the repository
 
