@@ -33,3 +33,4 @@ pre-record-2.0,2026-12-25,signoff,6.6,0,8.7,0,0,23279,signoff run on build-2.0: 
 eco-slew-2.0,2026-12-25,eco_route,,,,,1322,23279,ECO stage with slew repair on build-2.0: 45 slew violations to 0 with one buffer; whole-block detailed route 2045 then 1327 violations; the third pass ended at half with DRT-1231 (scan pin without access point)
 slew-margin-2.0,2026-12-25,final,6.75,0,8.57,0,0,23279,build-2.0 routed again from global route with slew repaired at a 25% margin (21 nets buffered): detailed route 2 h 23 min in eight passes to 0 violations; ECO stage 0 slew violations and no new wires; 53694 placed cells
 record-2.0,2026-12-25,signoff,6.753,0,8.572,0,0,23279,make signoff --record at 89e558a on slew-margin-2.0: SIGNOFF PASS (28 passed; lock N/A outside the project folder); own checks pass but POWER OPEN at 15.871 mW TT full; proofs pass; exit 0 in 1789 s
+release-2.0,2026-12-25,signoff,6.753,0,8.572,0,0,23279,make signoff --release at c604566 (release commit) on slew-margin-2.0: SIGNOFF PASS (30 passed; lock and record passed); own checks pass but POWER OPEN at 15.871 mW TT full; proofs pass; exit 0 in 1911 s

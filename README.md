@@ -28,8 +28,10 @@ ended in SIGNOFF PASS with every own check passed but one: full-load standard-ce
 
 ## Release
 
-Release 2.0 is the commit that brings this paragraph; its release run is
-recorded in `runs/2026-12-25-release-2.0.rst`. Release 1.1 is commit 4b95e89
+Release 2.0 is commit c604566, whose release run (release-2.0,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) ended in
+SIGNOFF PASS with 30 checks passed and exited 0 after 1,911 s
+(`runs/2026-12-25-release-2.0.rst`). Release 1.1 is commit 4b95e89
 and release 1.0 is commit 0412d58.
 
 **What release 2.0 is and why.** Release 2.0 is the block's next full build,
