@@ -206,7 +206,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 the flow through global placement with its constraint and supply checks, the
 early sign-off run on the placed database, the floorplan check and the
 four-state check, with the bench checks and the flow side by side
-(`make -j 3`). From a clean checkout of commit 55855de with an empty HOME, `.ci/run` passed in 875 s (15 min), with nothing else running. `make signoff` rebuilds the block from synthesis to
+(`make -j 3`). From a clean checkout of commit 5bd2900 with an empty HOME, `.ci/run` passed in 906 s (15 min), with nothing else running. `make signoff` rebuilds the block from synthesis to
 GDS with fourteen threads on cores 0 to 13, builds the views, and then runs
 signoff on cores 0 to 7 while the project's own checks and the proofs of the
 surviving mutants (`make proofs`) run on cores 8 to 14
