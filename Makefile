@@ -307,6 +307,20 @@ report: $(BUILD)/3_3_detail_place.odb
 report-clock: $(BUILD)/5_1_global_route.odb
 	TIMC_REPORT_DB=5_1_global_route.odb $(OPENROAD) flow/report_clock.tcl 2>&1 | tee $(LOGS)/report_clock.log
 
+# Clock slew and insertion at the clock pins of the final layout, one corner
+# a session
+.PHONY: report-clock-pins
+
+report-clock-pins: $(BUILD)/6_final.v $(BUILD)/6_final.spef
+	mkdir -p $(LOGS)
+	for corner in SS TT FF; do \
+	  TIMC_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CLOCK_CORNER=$$corner \
+	    CLOCK_NETLIST=$(BUILD)/6_final.v CLOCK_SPEF=$(BUILD)/6_final.spef \
+	    $(PINNED) sta -no_init -no_splash -exit scripts/clock_pins.tcl > $(LOGS)/clock_pins_$$corner.log 2>&1 \
+	    || { tail -5 $(LOGS)/clock_pins_$$corner.log; exit 1; }; \
+	  grep '^CLOCK ' $(LOGS)/clock_pins_$$corner.log || exit 1; \
+	done
+
 image: runs/timc_placed.png runs/timc_routed.png runs/timc_floorplan.png
 
 GUI          := $(PINNED) xvfb-run -a -s "-screen 0 1600x1000x24" openroad -no_init -no_splash -gui

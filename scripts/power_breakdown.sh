@@ -181,6 +181,15 @@ for run in "${runs[@]}"; do
   fi
 done
 test $status -eq 0 || fail "power was not found for every corner and load, see $out/power_*.log"
+
+# Every run must have judged the clocks alike
+clocks=$(for run in "${runs[@]}"; do
+  set -- $run
+  grep -m 1 "^clocks propagated:" "$out/power_$1_$2.log" || echo "clocks propagated: unknown"
+done | sort -u)
+test "$(echo "$clocks" | wc -l)" -eq 1 || fail "the runs propagated different clocks: $(echo $clocks)"
+test "$clocks" != "clocks propagated: unknown" || fail "a run did not say which clocks it propagated"
+echo "$clocks"
 step_done power
 
 # ==============================================================================

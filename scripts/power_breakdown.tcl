@@ -77,6 +77,10 @@ if {$placed} {
   read_spef $::env(POWER_SPEF)
 }
 
+source $root/scripts/power_clocks.tcl
+set propagated [propagate_built_clocks]
+puts "clocks propagated: [expr {[llength $propagated] ? [join $propagated ,] : "none"}]"
+
 # ==============================================================================
 # Activity
 # ==============================================================================

@@ -197,6 +197,7 @@ echo
 
 status=0
 ratio_status=0
+clock_modes=""
 printf "%-6s %12s %12s %12s %10s %10s\n" corner idle_mw partial_mw full_mw idle/full partial/full
 for corner in TT SS; do
   for test_name in idle partial workload; do
@@ -207,6 +208,9 @@ for corner in TT SS; do
       fail "no power figure for $test_name at $corner (see $log)"
     fi
     eval "mw_$test_name=$value"
+    clocks=$(awk '$1 == "POWER" { print $13 }' "$log")
+    test -n "$clocks" || fail "no clock mode for $test_name at $corner (see $log)"
+    clock_modes="$clock_modes $clocks"
   done
   awk -v corner=$corner -v idle=$mw_idle -v partial=$mw_partial -v full=$mw_workload \
       -v max_idle=$max_idle_ratio -v max_partial=$max_partial_ratio '
@@ -235,6 +239,17 @@ if ! awk -v full=$full_tt -v max=$max_full_tt_mw 'BEGIN { exit !(full <= max) }'
     status=1
   fi
 fi
+
+# Every run must judge the clocks alike, and a routed netlist has a tree.
+clock_mode=$(echo $clock_modes | tr ' ' '\n' | sort -u)
+if [ "$(echo "$clock_mode" | wc -l)" -ne 1 ]; then
+  fail "the runs propagated different clocks:$clock_modes"
+fi
+echo "clocks propagated: $clock_mode"
+if [ -n "$spef" ] && [ "$clock_mode" = none ] && [ "${POWER_CLOCKS:-auto}" != ideal ]; then
+  fail "no clock tree was found in $(basename "$netlist"), which has parasitics"
+fi
+echo
 
 if [ $ratio_status -ne 0 ]; then
   echo "POWER FAIL: a ratio is over its limit (idle/full $max_idle_ratio, partial/full $max_partial_ratio)"

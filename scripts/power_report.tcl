@@ -52,6 +52,10 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
 }
 
+source $root/scripts/power_clocks.tcl
+set propagated [propagate_built_clocks]
+puts "clocks propagated: [expr {[llength $propagated] ? [join $propagated ,] : "none"}]"
+
 # ==============================================================================
 # Activity
 # ==============================================================================
@@ -97,6 +101,7 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
 }
 set cell_watts [expr {$group_watts(Total) - $group_watts(Macro) - $group_watts(Pad)}]
 
-puts [format "POWER corner %s annotated_pct %.2f total_mw %.6f macro_mw %.6f cell_mw %.6f" \
+puts [format "POWER corner %s annotated_pct %.2f total_mw %.6f macro_mw %.6f cell_mw %.6f propagated %s" \
         $corner $annotated_pct [expr {1e3 * $group_watts(Total)}] \
-        [expr {1e3 * $group_watts(Macro)}] [expr {1e3 * $cell_watts}]]
+        [expr {1e3 * $group_watts(Macro)}] [expr {1e3 * $cell_watts}] \
+        [expr {[llength $propagated] ? [join $propagated ,] : "none"}]]
