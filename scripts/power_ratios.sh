@@ -240,15 +240,12 @@ if ! awk -v full=$full_tt -v max=$max_full_tt_mw 'BEGIN { exit !(full <= max) }'
   fi
 fi
 
-# Every run must judge the clocks alike, and a routed netlist has a tree.
+# Every run must judge the clocks alike
 clock_mode=$(echo $clock_modes | tr ' ' '\n' | sort -u)
 if [ "$(echo "$clock_mode" | wc -l)" -ne 1 ]; then
   fail "the runs propagated different clocks:$clock_modes"
 fi
 echo "clocks propagated: $clock_mode"
-if [ -n "$spef" ] && [ "$clock_mode" = none ] && [ "${POWER_CLOCKS:-auto}" != ideal ]; then
-  fail "no clock tree was found in $(basename "$netlist"), which has parasitics"
-fi
 echo
 
 if [ $ratio_status -ne 0 ]; then

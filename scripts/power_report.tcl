@@ -54,6 +54,13 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 
 source $root/scripts/power_clocks.tcl
 set propagated [propagate_built_clocks]
+
+# A netlist with parasitics comes from a layout, which has a clock tree
+set spef_given [expr {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""}]
+set clock_mode [expr {[info exists ::env(POWER_CLOCKS)] ? $::env(POWER_CLOCKS) : ""}]
+if {$spef_given && $clock_mode ne "ideal" && [llength $propagated] == 0} {
+  error "no clock tree found in $netlist, which has parasitics"
+}
 puts "clocks propagated: [expr {[llength $propagated] ? [join $propagated ,] : "none"}]"
 
 # ==============================================================================
