@@ -213,14 +213,17 @@ package timc_model_pkg;
     end
   endfunction
 
-  // Gradient step, then the mean correction against the start-step sums
+  // Gradient step, then the mean correction against the start-step sums.
+  // `clipped` is what the second saturation takes off each offset's sum, the
+  // amount by which the sum may miss its reference beyond the shift by three.
   function automatic void master_update(input int taps, input tap_set_t masters, input acc_set_t accumulators,
                                         input int step, input longint references[MAX_TAPS],
-                                        output tap_set_t updated);
+                                        output tap_set_t updated, output longint clipped[MAX_TAPS]);
     /*verilator no_inline_task*/
     tap_set_t stepped;
     longint   sums[MAX_TAPS];
     longint   correction;
+    longint   corrected;
     for (int p = 0; p < PHASES; p++) begin
       for (int k = 0; k < MAX_TAPS; k++) begin
         stepped[p][k] = 0;
@@ -231,10 +234,15 @@ package timc_model_pkg;
       end
     end
     reference_sums(taps, stepped, sums);
+    for (int k = 0; k < MAX_TAPS; k++) begin
+      clipped[k] = 0;
+    end
     for (int k = 0; k < taps; k++) begin
       correction = (references[k] - sums[k]) >>> 3;
       for (int p = 0; p < PHASES; p++) begin
-        updated[p][k] = int'(saturate(longint'(stepped[p][k]) + correction, 24));
+        corrected     = longint'(stepped[p][k]) + correction;
+        updated[p][k] = int'(saturate(corrected, 24));
+        clipped[k]   += corrected - longint'(updated[p][k]);
       end
     end
   endfunction

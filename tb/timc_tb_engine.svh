@@ -172,6 +172,9 @@
     expected_step = step;
     reg_write(ADDR_STEP, step);
     reference_sums(taps, expected_masters, expected_references);
+    for (int k = 0; k < MAX_TAPS; k++) begin
+      expected_clipped[k] = 0;
+    end
     shadow_load(taps, expected_masters, value);
     engine_horizon = checked_edge;
     port_transfer(1, ADDR_CTRL, control, 1, item);
@@ -288,7 +291,7 @@
     engine_passes(taps, result.snapshot, result.error, result.regressor, result.accumulators);
     masters_before = expected_masters;
     master_update(taps, masters_before, result.accumulators, expected_step, expected_references,
-                  result.masters_after);
+                  result.masters_after, result.clipped);
     shadow_load(taps, result.masters_after, result.shadow_after);
     result.energy = 0;
     for (int n = 0; n < SAMPLES; n++) begin
@@ -415,6 +418,7 @@
     result.arm_hi = cfg_index(c - 2);
     void'(load_register(result.arm_lo, result.arm_hi, result.shadow_after, 0, "update shadow load"));
     expected_masters = result.masters_after;
+    expected_clipped = result.clipped;
     expected_shadow  = result.shadow_after;
 
     if (control_after >= 0) begin
@@ -504,14 +508,18 @@
   endtask
 
   // Mean correction holds the sum over phases of each offset at the start-step
-  // sums, to within the truncation of the shift by three
+  // sums, to within the truncation of the shift by three. A master that the
+  // correction pushes past the 24-bit limit is saturated, and the sum then
+  // falls short by exactly the part that the saturation took off.
   static task automatic check_mean(string what);
     longint sums [MAX_TAPS];
+    longint shortfall;
     reference_sums(taps, expected_masters, sums);
     for (int k = 0; k < taps; k++) begin
-      if (expected_references[k] - sums[k] < 0 || expected_references[k] - sums[k] > 7) begin
-        fail($sformatf("%s: sum of masters of offset %0d is %0d, reference %0d", what, k, sums[k],
-                       expected_references[k]));
+      shortfall = expected_references[k] - sums[k] - expected_clipped[k];
+      if (shortfall < 0 || shortfall > 7) begin
+        fail($sformatf("%s: sum of masters of offset %0d is %0d, reference %0d, %0d clipped by saturation", what, k,
+                       sums[k], expected_references[k], expected_clipped[k]));
       end
     end
   endtask

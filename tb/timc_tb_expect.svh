@@ -9,6 +9,7 @@
   tap_set_t expected_masters;
   tap_set_t expected_shadow;
   longint   expected_references [MAX_TAPS];
+  longint   expected_clipped [MAX_TAPS];
   int       expected_step;
   int       last_adapt_cycles;
   int       first_adapt_cycles = 0;
@@ -30,6 +31,7 @@
     sample_set_t  regressor;
     acc_set_t     accumulators;
     tap_set_t     masters_after;
+    longint       clipped [MAX_TAPS];
     tap_set_t     shadow_after;
     longint       energy;
     int           arm_lo;

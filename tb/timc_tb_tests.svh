@@ -22,6 +22,7 @@
     tap_set_t    masters;
     tap_set_t    updated;
     longint      references [MAX_TAPS];
+    longint      clipped [MAX_TAPS];
 
     // Centre term alone is x times four
     window = '{0, 0, 5, 0, 0};
@@ -102,15 +103,33 @@
     accumulators[0][0] = 800;
     accumulators[2][1] = -64;
     references = '{0, 0, 0, 0};
-    master_update(3, masters, accumulators, 0, references, updated);
+    master_update(3, masters, accumulators, 0, references, updated, clipped);
     expect_model(updated[0][0], -700, "stepped master after the mean correction");
     expect_model(updated[3][0], 100, "other master after the mean correction");
     expect_model(updated[2][1], 56, "master stepped up");
     expect_model(updated[3][1], -8, "its neighbour");
+    expect_model(clipped[0], 0, "sum clipped with no master at a limit");
     masters[1][2]      = 'h7FFFFF;
     accumulators[1][2] = -16;
-    master_update(3, masters, accumulators, 2, references, updated);
+    master_update(3, masters, accumulators, 2, references, updated, clipped);
     expect_model(updated[1][2], 'h7FFFFF - 1048576, "saturated master after the mean correction");
+    expect_model(clipped[2], 0, "sum clipped when only the step saturates");
+
+    // A master at the limit takes only part of its share of the correction
+    clear_taps(masters);
+    for (int p = 0; p < PHASES; p++) begin
+      for (int k = 0; k < MAX_TAPS; k++) begin
+        accumulators[p][k] = 0;
+      end
+    end
+    masters[0][0]      = 'h7FFFF0;
+    accumulators[1][0] = 800;
+    references         = '{'h7FFFF0, 0, 0, 0};
+    master_update(3, masters, accumulators, 0, references, updated, clipped);
+    expect_model(updated[0][0], 'h7FFFFF, "master held at the limit by the mean correction");
+    expect_model(updated[1][0], -700, "stepped master beside a master at the limit");
+    expect_model(updated[2][0], 100, "other master beside a master at the limit");
+    expect_model(clipped[0], 85, "sum clipped by the master at the limit");
   endtask
 
   // ===========================================================================
