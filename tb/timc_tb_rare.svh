@@ -321,13 +321,20 @@
   // u_snap0 kept full at the end of its capture
   // ===========================================================================
 
+  typedef enum int {
+    CLEAR_ABANDONED,
+    CLEAR_KEPT,
+    CLEAR_TAKEN
+  } clear_outcome_t;
+
   // u_snap0 stays full and current only when ADAPT_EN falls at exactly the
   // edge at which its capture completes. One edge later the engine takes it,
   // one edge earlier the capture is abandoned. The CTRL write is raised at a
   // planned cfg_clk edge and acts three clk edges after the first clk edge
   // that follows its accept edge. The held block is released so that its
   // last vector reaches the DDC `offset` edges after that.
-  static task automatic clear_at_completion(input int offset, output bit kept, output block_record block);
+  static task automatic clear_at_completion(input int offset, output clear_outcome_t outcome,
+                                            output block_record block);
     transfer item;
     int      status;
     int      bank_status;
@@ -367,38 +374,44 @@
     find_block(first + LATENCY, "block released for the ADAPT_EN clear", block);
 
     reg_read(ADDR_BANK_STATUS, bank_status);
-    if ((bank_status & 'h004) != 0) begin
-      fatal($sformatf("ADAPT_EN cleared %0d edges before the capture completed: the engine took u_snap0 (BANK_STATUS %h)",
-                      -offset, bank_status));
-    end else if ((bank_status & 'h003) == 'h001) begin
-      kept = 1;
-    end else if ((bank_status & 'h003) == 0) begin
-      kept = 0;
+    if ((bank_status & 'h007) == 'h005) begin
+      outcome = CLEAR_TAKEN;
+    end else if ((bank_status & 'h007) == 'h001) begin
+      outcome = CLEAR_KEPT;
+    end else if ((bank_status & 'h007) == 0) begin
+      outcome = CLEAR_ABANDONED;
     end else begin
       fatal($sformatf("BANK_STATUS %h after ADAPT_EN was cleared at the end of a capture", bank_status));
     end
-    adapt_stop();
+
+    // A taken bank leaves the engine busy with its update
+    if (outcome != CLEAR_TAKEN) begin
+      adapt_stop();
+    end
   endtask
 
   // The kept bank goes stale at the first commit's swap and reads full with
   // its tag across it. The second commit's swap is the second after its
   // capture began.
   static task automatic snap0_kept_at_completion();
-    block_record block;
-    string       outcomes;
-    int          kept_offset;
-    int          bank_status;
-    int          generation;
-    int          tag;
-    bit          kept;
-    bit          full;
+    block_record    block;
+    clear_outcome_t outcome;
+    string          outcomes;
+    int             kept_offset;
+    int             bank_status;
+    int             generation;
+    int             tag;
+    bit             full;
 
     outcomes    = "";
     kept_offset = NEVER;
     for (int offset = 1; offset >= -1 && kept_offset == NEVER; offset--) begin
-      clear_at_completion(offset, kept, block);
-      outcomes = {outcomes, kept ? " kept" : " abandoned"};
-      if (kept) begin
+      clear_at_completion(offset, outcome, block);
+      if (outcome == CLEAR_TAKEN) begin
+        fatal($sformatf("the engine took u_snap0 with its last vector %0d edges after ADAPT_EN fell", offset));
+      end
+      outcomes = {outcomes, (outcome == CLEAR_KEPT) ? " kept" : " abandoned"};
+      if (outcome == CLEAR_KEPT) begin
         kept_offset = offset;
       end
     end
@@ -648,6 +661,186 @@
     reg_expect(ADDR_ID, ID_VALUE, {what, ", ID"});
   endtask
 
+  // ===========================================================================
+  // u_snap0 taken one edge before ADAPT_EN falls
+  // ===========================================================================
+
+  // The capture into u_snap0 completes one edge before the CTRL write acts,
+  // so the engine takes the bank and must finish its update, release the bank
+  // and stop. Every master of offset 0 starts at the positive limit, so the
+  // mean correction pushes some of them past it and the sum of that offset
+  // falls short of its reference.
+  static task automatic snap0_taken_before_clear();
+    update_context  result;
+    block_record    block;
+    clear_outcome_t outcome;
+    tap_set_t       masters;
+    int             bank_status;
+    int             status;
+
+    calibrated_masters(masters);
+    for (int p = 0; p < PHASES; p++) begin
+      masters[p][0] = 'h7FFFFF;
+    end
+    write_masters(masters);
+    clear_at_completion(-1, outcome, block);
+    if (outcome != CLEAR_TAKEN) begin
+      fatal($sformatf("ADAPT_EN cleared one edge after the capture completed, but u_snap0 was %s",
+                      (outcome == CLEAR_KEPT) ? "kept" : "abandoned"));
+    end
+
+    // The update, judged against the model
+    update_begin(8, 0, result, block);
+    if (result.bank != BUFFER_SNAP0) begin
+      fatal($sformatf("the update after ADAPT_EN fell read %s, not u_snap0", buffer_name(result.bank)));
+    end
+    check_buffers(result, 4, "buffers of the update finished with ADAPT_EN clear");
+    update_end(result, -1, 8, 0, 0);
+    check_mean("after the update finished with ADAPT_EN clear");
+    if (result.clipped[0] == 0) begin
+      fail("update finished with ADAPT_EN clear: no master of offset 0 was held at the limit by the mean correction");
+    end
+
+    // Released and idle
+    reg_read(ADDR_STATUS, status);
+    if ((status & STATUS_BUSY) != 0) begin
+      fail($sformatf("STATUS %h after the update finished with ADAPT_EN clear, expected the engine idle", status));
+    end
+    reg_read(ADDR_BANK_STATUS, bank_status);
+    if ((bank_status & 'h0707) != 0 || ((bank_status >> 16) & 'hFF) != result.tag) begin
+      fail($sformatf("BANK_STATUS %h after the update finished with ADAPT_EN clear, expected u_snap0 released with tag %0d",
+                     bank_status, result.tag));
+    end
+    note($sformatf("update finished with ADAPT_EN clear: tag %0d, offset 0 clipped by %0d", result.tag,
+                   result.clipped[0]));
+    adapt_stop();
+  endtask
+
+  // ===========================================================================
+  // u_snap1 filled across a swap
+  // ===========================================================================
+
+  // A register read returns the state after the third clk edge after C0,
+  // which is this many edges after the first
+  localparam int READ_SAMPLE_EDGE = 2;
+
+  // With u_snap0 kept full and current, the start step's swap fires inside
+  // the next block, so the capture unit writes that block to u_snap1 and it
+  // completes stale. The next commit's swap frees both banks. A BANK_STATUS
+  // read samples the state after the third clk edge after its C0, and the
+  // swap edge is placed `offset` edges after the first of them, so offset 2
+  // samples at the swap edge and offset 3 one edge before it.
+  static task automatic snap1_filled_across_swap(input int offset);
+    block_record    kept_block;
+    block_record    block;
+    clear_outcome_t outcome;
+    transfer        item;
+    string          what;
+    int             tag;
+    int             first;
+    int             status;
+    int             generation;
+    int             bank_status;
+    int             expected;
+    int             first_edge;
+    int             swap_edge;
+    int             samples [8];
+    int             words [$];
+    longint         accept_time;
+
+    what = $sformatf("u_snap1 filled across a swap, swap edge %0d edges after the read's first clk edge", offset);
+
+    // u_snap0 full with the current tag
+    clear_at_completion(0, outcome, kept_block);
+    if (outcome != CLEAR_KEPT) begin
+      fatal($sformatf("%s: u_snap0 not kept at the end of its capture", what));
+    end
+    reg_read(ADDR_BANK_STATUS, bank_status);
+    tag = (bank_status >> 16) & 'hFF;
+
+    // One block into u_snap1, with the start step's swap at its end
+    hold_stream();
+    adapt_start(12, CTRL_ADAPT_EN);
+    wait_clk(60);
+    reg_read(ADDR_STATUS, status);
+    if ((status & (STATUS_BUSY | STATUS_ARMED)) != (STATUS_BUSY | STATUS_ARMED)) begin
+      fatal($sformatf("%s: STATUS %h after the start step with the stream held, expected the swap armed", what,
+                      status));
+    end
+    release_stream(1, first);
+    wait_until_edge(first + LATENCY + BLOCK_LEN + 4);
+    find_block(first + LATENCY, {what, ", block"}, block);
+    check_generation_at(block.first_slot - 1, tag, {what, ", generation at its first vector"});
+
+    // Both banks full and stale while the engine waits for a bank
+    reg_observe(ADDR_GENERATION, OBSERVE_GENERATION, 0, {what, ", GENERATION"}, generation);
+    if ((generation & 'hFF) != ((tag + 1) & 'hFF)) begin
+      fatal($sformatf("%s: GENERATION %0d after the start step's swap from %0d", what, generation & 'hFF, tag));
+    end
+    reg_read(ADDR_BANK_STATUS, bank_status);
+    check_generation_at(block.first_slot + BLOCK_LEN - 2, (tag + 1) & 'hFF, {what, ", generation at its last vector"});
+    expected = (tag << 24) | (tag << 16) | 'h0101;
+    if (bank_status != expected) begin
+      fail($sformatf("%s: BANK_STATUS %h, expected %h (both banks full with tag %0d)", what, bank_status, expected,
+                     tag));
+    end
+    for (int w = BLOCK_LEN - 4; w < BLOCK_LEN; w++) begin
+      check_word(BUFFER_SNAP1, w, block.words[w], what);
+    end
+    pick_words(4, words);
+    foreach (words[i]) begin
+      check_word(BUFFER_SNAP1, words[i], block.words[words[i]], what);
+    end
+    check_word(BUFFER_SNAP0, BLOCK_LEN - 1, kept_block.words[BLOCK_LEN - 1], {what, ", u_snap0 beside it"});
+    adapt_stop();
+
+    // The commit's block, held back before its last vector
+    change_one_master();
+    commit({what, ", commit"});
+    pause_at_index = BLOCK_LEN - 2;
+    resume_slot    = clk_edges + 4;
+    wait_clk(8);
+    while (stream_mode != STREAM_OFF) begin
+      @(negedge clk);
+    end
+    wait_cfg(8);
+
+    // BANK_STATUS read, then the last vector placed for the swap edge
+    item = make_transfer(0, ADDR_BANK_STATUS, 0);
+    port_queue.push_back(item);
+    wait (item.raised);
+    accept_time = cfg_phase_units + longint'(item.raise_cfg_edge) * 2 * cfg_half_units;
+    first_edge  = clk_edge_after(accept_time);
+    swap_edge   = first_edge + offset;
+    for (int p = 0; p < PHASES; p++) begin
+      samples[p] = stimulus_random.range(-8192, 8191);
+    end
+    schedule_vector(swap_edge - 2, 1, samples);
+    resume_slot = swap_edge - 1;
+    while (!item.done) begin
+      @(negedge clk);
+    end
+    wait_until_edge(swap_edge + LATENCY + 8);
+    checker_drain();
+    check_generation_at(swap_edge - 1, (tag + 1) & 'hFF, {what, ", generation before the swap edge"});
+    check_generation_at(swap_edge, (tag + 2) & 'hFF, {what, ", generation after the swap edge"});
+    expected = (tag << 24) | (tag << 16) | ((offset > READ_SAMPLE_EDGE) ? 'h0101 : 0);
+    if (item.rdata != expected) begin
+      fail($sformatf("%s: BANK_STATUS %h sampled after edge %0d with the swap at edge %0d, expected %h", what,
+                     item.rdata, first_edge + READ_SAMPLE_EDGE, swap_edge, expected));
+    end
+
+    // Free with tags and data kept
+    reg_read(ADDR_BANK_STATUS, bank_status);
+    expected = (tag << 24) | (tag << 16);
+    if (bank_status != expected) begin
+      fail($sformatf("%s: BANK_STATUS %h after the swap, expected %h", what, bank_status, expected));
+    end
+    check_word(BUFFER_SNAP1, BLOCK_LEN - 1, block.words[BLOCK_LEN - 1], {what, ", after it was freed"});
+    note($sformatf("%s: BANK_STATUS %h after edge %0d, swap at edge %0d", what, item.rdata,
+                   first_edge + READ_SAMPLE_EDGE, swap_edge));
+  endtask
+
   static task automatic test_rare();
     signal_tones(2000.0);
     signal_mismatch(1.0);
@@ -660,6 +853,9 @@
     snap0_kept_at_completion();
     snap0_stale_as_it_fills();
     snap0_read_back_under_freeze();
+    snap0_taken_before_clear();
+    snap1_filled_across_swap(READ_SAMPLE_EDGE + 1);
+    snap1_filled_across_swap(READ_SAMPLE_EDGE);
     bridge_wait_after_reset();
     wait_clk(200);
     finish_run();

@@ -1037,7 +1037,7 @@
         test_engine();
       end
       "rare": begin
-        watchdog_ns = 150000.0;
+        watchdog_ns = 200000.0;
         test_rare();
       end
       default: begin
