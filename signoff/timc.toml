@@ -106,3 +106,40 @@ reason = "the response is held from before the acknowledge level toggles, and th
 [[fault]]
 patch = "tests/faults/free_stuck.patch"
 fails = "bench:run/test=rare,seed=6"
+
+# Without the clipped part the mean check of the update that run rare
+# finishes with ADAPT_EN clear misses its reference by the clipped amount
+[[fault]]
+patch = "tests/faults/mean_clip_dropped.patch"
+fails = "bench:run/test=rare,seed=6"
+
+# u_snap1 filled across the start step's swap must read back full
+[[fault]]
+patch = "tests/faults/snap1_stale_empty.patch"
+fails = "bench:run/test=rare,seed=6"
+
+# The words of u_snap1 written after that swap must hold the block
+[[fault]]
+patch = "tests/faults/snap1_late_words.patch"
+fails = "bench:run/test=rare,seed=6"
+
+# The BANK_STATUS read that samples at the swap edge must see both banks free
+[[fault]]
+patch = "tests/faults/free_late.patch"
+fails = "bench:run/test=rare,seed=6"
+
+# The BANK_STATUS read that samples one edge before the swap edge must see
+# both banks full
+[[fault]]
+patch = "tests/faults/free_early.patch"
+fails = "bench:run/test=rare,seed=6"
+
+# The update finished with ADAPT_EN clear must match the model
+[[fault]]
+patch = "tests/faults/correct_skipped.patch"
+fails = "bench:run/test=rare,seed=6"
+
+# After that update u_snap0 must be released
+[[fault]]
+patch = "tests/faults/kept_after_clear.patch"
+fails = "bench:run/test=rare,seed=6"
