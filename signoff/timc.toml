@@ -143,3 +143,8 @@ fails = "bench:run/test=rare,seed=6"
 [[fault]]
 patch = "tests/faults/kept_after_clear.patch"
 fails = "bench:run/test=rare,seed=6"
+
+# The bench's own placement of the swap edge is checked against the model
+[[fault]]
+patch = "tests/faults/swap_misplaced.patch"
+fails = "bench:run/test=rare,seed=6"

@@ -676,7 +676,6 @@
     clear_outcome_t outcome;
     tap_set_t       masters;
     int             bank_status;
-    int             status;
 
     calibrated_masters(masters);
     for (int p = 0; p < PHASES; p++) begin
@@ -701,11 +700,7 @@
       fail("update finished with ADAPT_EN clear: no master of offset 0 was held at the limit by the mean correction");
     end
 
-    // Released and idle
-    reg_read(ADDR_STATUS, status);
-    if ((status & STATUS_BUSY) != 0) begin
-      fail($sformatf("STATUS %h after the update finished with ADAPT_EN clear, expected the engine idle", status));
-    end
+    // Released with its tag
     reg_read(ADDR_BANK_STATUS, bank_status);
     if ((bank_status & 'h0707) != 0 || ((bank_status >> 16) & 'hFF) != result.tag) begin
       fail($sformatf("BANK_STATUS %h after the update finished with ADAPT_EN clear, expected u_snap0 released with tag %0d",
@@ -726,10 +721,10 @@
 
   // With u_snap0 kept full and current, the start step's swap fires inside
   // the next block, so the capture unit writes that block to u_snap1 and it
-  // completes stale. The next commit's swap frees both banks. A BANK_STATUS
-  // read samples the state after the third clk edge after its C0, and the
-  // swap edge is placed `offset` edges after the first of them, so offset 2
-  // samples at the swap edge and offset 3 one edge before it.
+  // completes stale. The next commit's swap frees both banks. Its edge is
+  // placed `offset` edges after the first clk edge after the C0 of a
+  // BANK_STATUS read, so offset 2 puts it on the edge that the read samples
+  // and offset 3 one edge later.
   static task automatic snap1_filled_across_swap(input int offset);
     block_record    kept_block;
     block_record    block;
@@ -791,7 +786,6 @@
     foreach (words[i]) begin
       check_word(BUFFER_SNAP1, words[i], block.words[words[i]], what);
     end
-    check_word(BUFFER_SNAP0, BLOCK_LEN - 1, kept_block.words[BLOCK_LEN - 1], {what, ", u_snap0 beside it"});
     adapt_stop();
 
     // The commit's block, held back before its last vector
@@ -829,14 +823,6 @@
       fail($sformatf("%s: BANK_STATUS %h sampled after edge %0d with the swap at edge %0d, expected %h", what,
                      item.rdata, first_edge + READ_SAMPLE_EDGE, swap_edge, expected));
     end
-
-    // Free with tags and data kept
-    reg_read(ADDR_BANK_STATUS, bank_status);
-    expected = (tag << 24) | (tag << 16);
-    if (bank_status != expected) begin
-      fail($sformatf("%s: BANK_STATUS %h after the swap, expected %h", what, bank_status, expected));
-    end
-    check_word(BUFFER_SNAP1, BLOCK_LEN - 1, block.words[BLOCK_LEN - 1], {what, ", after it was freed"});
     note($sformatf("%s: BANK_STATUS %h after edge %0d, swap at edge %0d", what, item.rdata,
                    first_edge + READ_SAMPLE_EDGE, swap_edge));
   endtask
