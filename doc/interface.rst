@@ -104,6 +104,16 @@ at about C_A + 3. A request that arrives while the bridge is not idle waits,
 held by the requester, until the bridge accepts it. Requests are performed in
 the order in which they are accepted, and each exactly once.
 
+A register read returns the value that the register holds after the third
+``clk`` edge after C0, and a register write takes effect at the fourth. A
+``BANK_STATUS`` read therefore shows a stale bank free when that third edge is
+the swap edge that frees it, and full when it is the edge before. These counts
+hold when the first flop of the request synchronizer takes the new level at
+the first ``clk`` edge after C0, as it does in a simulation with fixed clock
+phases. In silicon it can take it one edge later, so a requester that does not
+know the phase of ``clk`` can place an access only to within one ``clk``
+cycle.
+
 3.2 Address map
 ~~~~~~~~~~~~~~~
 

@@ -5,9 +5,10 @@ timc verification
 1. Testbench
 ------------
 
-Release 2.0 of timc is release 1.1's RTL with the engine's snapshot bank
-select tied to ``u_snap0`` (section 6.4). It is verified with release 1.1's
-testbench, which release 2.0 leaves unchanged (section 5).
+Release 2.1 of timc keeps release 2.0's RTL, which is release 1.1's RTL with
+the engine's snapshot bank select tied to ``u_snap0`` (section 6.4). Its
+testbench is release 1.1's with a corrected mean check and three more parts
+in run rare (section 5.1).
 
 The top-level testbench (``tb/timc_tb.sv``) drives timc through its ports
 only, from the specification, and compares every output vector with a
@@ -20,9 +21,10 @@ model against about 40 hand-worked cases. The engine is checked through the
 register port: after each update the bench reads back the snapshot, error and
 regressor buffers, the accumulators, the masters and the shadow taps.
 
-The runs are listed below, with the review findings that each covers. On the
-release 2.0 RTL, ``signoff run signoff/timc.toml --only lock,design,bench``
-passed, with 16 of 16 bench items. The run times are given in section 5.
+The runs are listed below, with the review findings that each covers. The
+bench at commit 78d57f8 passed ``signoff run signoff/timc.toml --only
+design,bench``, with 16 of 16 bench items. The run times are given in
+sections 5 and 5.1.
 
 ==============  ==============================================================  ===============
 Run             Content                                                         Findings
@@ -48,29 +50,36 @@ resets (3)      each reset alone and both together at their minimum lengths,    
 rare            a stale ``u_snap1`` at the generation wrap, after which the
                 engine must take a fresh block in ``u_snap0``, ``u_snap1``
                 kept under ``FREEZE``, ``u_snap0`` kept stale across swaps in
-                the three ways of section 5, and a configuration reset that
-                ends while ``clk`` is stopped with the acknowledge high,
-                followed by a write and its read-back
+                the three ways of section 5, an update that the engine
+                finishes after ``ADAPT_EN`` falls, with masters held at the
+                limit by the mean correction, ``u_snap1`` filled across a
+                swap and freed at a swap edge placed against a
+                ``BANK_STATUS`` read (section 5.1), and a configuration
+                reset that ends while ``clk`` is stopped with the
+                acknowledge high, followed by a write and its read-back
 ==============  ==============================================================  ===============
 
 2. Sign-off's checks of the testbench
 -------------------------------------
 
-The results of signoff's mutant and coverage checks on the release 2.0 RTL
-and in the two earlier runs of record are listed below. CI runs both checks.
+The results of signoff's mutant and coverage checks on the release 2.0 RTL,
+with the testbenches of release 1.1 and release 2.1, and in the two earlier
+runs of record are listed below. CI runs both checks. The last column is the
+bench at commit 78d57f8, checked with ``signoff run signoff/timc.toml --only
+design,bench,coverage,mutants -j 4``.
 
-=======================  ==============  ====================  ====================
-Figure                   input-gate,     record-1.1,           release 2.0
-                         release 1.0     release 1.1           RTL
-=======================  ==============  ====================  ====================
-testbench                release 1.0     release 1.1           release 1.1
-mutants caught           28 of 30        28 of 30              28 of 30 (93.3%)
-control mutants caught   17 of 20        17 of 20              17 of 20 (85%)
-line coverage            98.98%          99.59% (489 of 491)   99.591% (487 of 489)
-branch coverage          99.08%          99.08% (216 of 218)   99.533% (213 of 214)
-=======================  ==============  ====================  ====================
+=======================  ==============  ====================  ====================  ====================
+Figure                   input-gate,     record-1.1,           release 2.0           release 2.0
+                         release 1.0     release 1.1           RTL                   RTL
+=======================  ==============  ====================  ====================  ====================
+testbench                release 1.0     release 1.1           release 1.1           release 2.1
+mutants caught           28 of 30        28 of 30              28 of 30 (93.3%)      28 of 30 (93.3%)
+control mutants caught   17 of 20        17 of 20              17 of 20 (85%)        17 of 20 (85%)
+line coverage            98.98%          99.59% (489 of 491)   99.591% (487 of 489)  99.591% (487 of 489)
+branch coverage          99.08%          99.08% (216 of 218)   99.533% (213 of 214)  99.533% (213 of 214)
+=======================  ==============  ====================  ====================  ====================
 
-The same five mutants survive in all three, with the same numbers and on the
+The same five mutants survive in all four, with the same numbers and on the
 same lines: two Booth digits that become a negative zero, a sweep counter
 restart at every state change, a pass-end term without its ``passing``
 condition, and an orphan flag of the bridge held one cycle longer. Section 6
@@ -79,8 +88,11 @@ fifth moves ``reg_ack`` in a case whose timing the specification does not
 fix, so it stays a survivor. signoff still counts all five, because its own
 equivalence attempt stops after about a minute and reads no outside proof.
 
-On the release 2.0 RTL the only code that the testbench misses is the
-engine's ``default:`` case (``timc_engine.sv``, lines 206 to 207). Release
+On the release 2.0 RTL, with either testbench, the only code that the
+testbench misses is the engine's ``default:`` case (``timc_engine.sv``, lines
+206 to 207). The parts that release 2.1 adds reach no line, branch or drawn
+mutant that the other runs leave, so they change none of the figures. What
+they catch is shown with planted faults (section 5.1). Release
 1.1 also left unreached the branch of ``timc_buffers`` in which the engine
 read ``u_snap1``, because under its bank rule the engine never takes
 ``u_snap1``. That branch was removed with the tie (section 6.4), so it no
@@ -162,8 +174,8 @@ while ``cfg_clk`` runs.
 5. Testbench of release 1.1
 ---------------------------
 
-The testbench in ``tb/`` is release 1.1's, and release 2.0 leaves it
-unchanged. Release 1.1 changed the bank rule of the capture unit, which frees
+Release 2.0 left release 1.1's testbench unchanged, and release 2.1 adds to
+it (section 5.1). Release 1.1 changed the bank rule of the capture unit, which frees
 a stale bank at the second swap after its capture began (timc specification,
 section 3.2). Against release 1.0's testbench, release 1.1's keeps the twelve
 runs and changes run rare. The stale-bank parts of run rare are listed below
@@ -277,24 +289,208 @@ FAIL first commit after the update, full bit of u_snap1: read 1 ...``). In
 release 1.1 the same fault stood in the ECO's configuration, where the faults
 check failed as intended once the entry's ``fails`` named run workload.
 
-Each read is judged against every edge that it can have sampled, so the edge
-at which a bank is freed is pinned to its swap only to within the spacing of
-the ``BANK_STATUS`` reads, which are two register transfers apart, or three in
-the read-back under ``FREEZE``. No run fills ``u_snap1`` across a swap. A
-stale bank that a capture overwrites before its second swap occurs only in
-the adaptation runs, which read its data back but do not judge its full bit.
-The CTRL write that clears ``ADAPT_EN`` one edge after a capture completes is
-not run, because the engine then takes the bank and runs a whole update.
+In these parts each read is judged against every edge that it can have
+sampled, so they pin the edge at which a bank is freed to its swap only to
+within the spacing of the ``BANK_STATUS`` reads, which are two register
+transfers apart, or three in the read-back under ``FREEZE``. The parts added
+in release 2.1 pin it to its cycle (section 5.1). A stale bank that a capture
+overwrites before its second swap occurs only in the adaptation runs, which
+read its data back but do not judge its full bit.
 
 Run rare is run with seed 6 only. The binaries of both testbenches that
 signoff built for the times above were also run with the command of their
 ``run.test=rare,seed=6`` logs and seeds 1 to 9. Release 1.0's testbench
 passed with every seed. In release 1.1's testbench the three ``u_snap0``
-parts passed with every seed, but seeds 3 and 7 fail the mean check after the
-update under ``FREEZE`` in the earlier ``u_snap1`` part. The 254 commits of
-random masters leave some masters near full scale, that update saturates one
-of them at the 24-bit limit, and the mean correction then cannot hold the
-sum.
+parts passed with every seed, but seeds 3 and 7 failed the mean check after
+the update under ``FREEZE`` in the earlier ``u_snap1`` part. Section 5.1 gives
+the cause and the correction of the check.
+
+5.1 Testbench of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 changes the testbench only. The mean check follows the
+saturation of the master update, and run rare gains three parts, which run
+after the ``u_snap0`` parts and before the configuration reset. The stimuli
+and windows of runs workload, partial and idle are unchanged, and the bench at
+commit 78d57f8 gave the same bench figures as release 2.0 (``bench_cycles``
+35129, ``bench_adapt_block_cycles`` 10617, latency 6 cycles, 8 samples a
+cycle, 4 taps a phase, full load from 144 ns to 31107.9 ns, idle from 1746.9
+ns to 12414.9 ns, partial load from 1729.1 ns to 12397.1 ns).
+
+5.1.1 Mean check
+^^^^^^^^^^^^^^^^
+
+With seed 3, run rare failed with the line below, after the update on tag 3
+(block from edge 96040, shadow load between edges 106656 and 106662).
+
+::
+
+    check failed at clk edge 109063 (969570070): after the update under FREEZE: sum of masters of offset 0 is 21276386, reference 21336309
+
+Before that update, master p7 of offset 0 held 8,386,171 after the random
+masters of the 254 commits. Its accumulator of -446,093,333, shifted by a
+``STEP`` of 12, gives -108,910, so the step makes 8,495,081, which the first
+saturation holds at 8,388,607. The stepped masters of offset 0 sum to
+20,856,946 against the reference 21,336,309, and the correction is 479,363
+shifted right by 3, which is 59,920. The second saturation holds p7 at
+8,388,607 again, so only seven phases take the correction, and the sum ends
+at 21,276,386, which is 59,923 below the reference. Seed 7 fails in the same
+update with p3 of offset 0 (8,290,508, stepped to 8,443,665, correction
+50,984, sum 27,056,809 against 27,107,796). In both runs every ``MASTER``
+register read back equal to the model, so the RTL follows the master update
+and mean correction of the timc specification, section 3.5. The check was at
+fault, because the specification's sum holds only while no master saturates
+in the correction.
+
+The model's master update now also returns, for each offset, the amount that
+the second saturation takes off the sum, and the mean check allows the sum to
+fall short of the reference by that amount plus the 0 to 7 of the shift. The
+model's self-test adds a case worked by hand, in which a master at 0x7FFFF0
+takes only 15 of a correction of 100, so the sum falls 85 short. With the
+corrected check, the bench binaries of commits 607924f and 78d57f8 passed run
+rare with seeds 1 to 9, run by hand with the command of its log.
+
+Seeds 3 and 7 are not bench runs of their own. signoff's design check allows
+at most twelve runs, and the bench has twelve. A copy of ``design.json`` with
+both seeds added failed it (``fail bench/runs: 14 runs (at most 12)``). The
+saturation that they reached by chance is reached on purpose in run rare with
+seed 6, by the first part below.
+
+5.1.2 New parts of run rare
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The parts that release 2.1 adds to run rare are listed below in the order in
+which they run.
+
+==================  ==============================================================
+Part of run rare    Requirement
+==================  ==============================================================
+taken at the clear  every master of offset 0 is written to 0x7FFFFF, and the CTRL
+                    write that clears ``ADAPT_EN`` acts one edge after a capture
+                    into ``u_snap0`` completes, so the engine has taken the bank.
+                    The engine must finish the update, which matches the model in
+                    the snapshot, error and regressor buffers, the accumulators,
+                    the masters and the shadow taps. The mean correction must
+                    clip at least one master of offset 0, and the mean check must
+                    hold with the clipped amount. ``u_snap0`` is then released
+                    with its tag
+u_snap1 across a    ``u_snap0`` is kept full and current as in part kept at
+swap (twice)        completion, and the start step's swap fires at the end of the
+                    next block, which the capture unit writes to ``u_snap1``.
+                    The model must place the generation step between the block's
+                    first and last vectors at the output. ``BANK_STATUS`` then
+                    reads both banks full with the old tag, ``GENERATION`` is one
+                    on, and words 252 to 255 of ``u_snap1``, written after the
+                    swap, and four other words match the block
+freed at the swap   with adaptation stopped, a commit arms a swap and the last
+edge                vector of its block is held back. A ``BANK_STATUS`` read is
+                    raised, and the vector is placed so that the swap edge is the
+                    edge after the third ``clk`` edge after the read's C0 (first
+                    pass) or that edge itself (second pass). The read must show
+                    both banks full in the first pass and both free in the
+                    second, with both tags unchanged, and the model must step
+                    the generation at exactly that swap edge
+==================  ==============================================================
+
+A read returns the state after the third ``clk`` edge after its C0 (timc
+interface specification, section 3.1), and the bench's clocks have fixed
+phases, so the two passes pin the edge at which a stale bank is freed to the
+swap edge. At seed 6 the update finished after the clear clipped 7,756 from
+the sum of offset 0, and the two reads sampled the state after edges 152658
+and 155871, with the swap edges at 152659 and 155871. Over seeds 1 to 9 the
+clipped amount lay between 7,496 and 7,828.
+
+5.1.3 Planted faults
+^^^^^^^^^^^^^^^^^^^^
+
+Each new check, other than those of the set-up steps, was seen to fail on a
+planted fault of the part that it checks. The patches are in
+``tests/faults``, and each has a ``[[fault]]`` entry in ``signoff/timc.toml``
+that requires run rare with seed 6 to catch it. The first failure of run rare
+with seed 6 on each patched copy, built and run by hand, is listed below.
+
+=====================  =====================================  ==========================================
+Patch                  Fault                                  First failure of run rare, seed 6
+=====================  =====================================  ==========================================
+mean_clip_dropped      the model returns no clipped amount    the model's self-test (``sum clipped by
+                                                              the master at the limit is 0, worked by
+                                                              hand 85``), then the mean check after the
+                                                              update finished after the clear (sum of
+                                                              offset 0 is 67101093, reference 67108856)
+snap1_stale_empty      a capture into ``u_snap1`` that a      ``BANK_STATUS 11110001, expected 11110101``
+                       swap made stale completes without      after the start step's swap
+                       the full bit
+snap1_late_words       capture writes to ``u_snap1`` stop     ``u_snap1 word 252 read 063804bf...,
+                       at the swap that makes it stale        expected 03c5f831...``
+free_late              a stale bank is freed one edge after   the read at the swap edge:
+                       the swap edge                          ``BANK_STATUS 14140101 ... expected
+                                                              14140000``
+free_early             the full bit of a stale bank reads 0   the read one edge before the swap edge:
+                       while the swap pulse is high           ``BANK_STATUS 11110000 ... expected
+                                                              11110101``
+correct_skipped        an update finished with ``ADAPT_EN``   ``ADAPT_CYCLES 10582, but 10617 for an
+                       clear skips the mean correction        earlier update``, then ``MASTER[0] (p 0,
+                                                              k 0) read 8385987, expected 8387926``
+kept_after_clear       the engine's release leaves the bank   ``BANK_STATUS 0f0f0001 after the update
+                       full when ``ADAPT_EN`` is clear        finished with ADAPT_EN clear``
+swap_misplaced         the bench holds the commit's last      the model's generation at the planned
+                       vector one edge too long               swap edge (``generation after edge 152659
+                                                              was 18 in every history, read 19``)
+=====================  =====================================  ==========================================
+
+At commit 78d57f8, ``signoff run signoff/timc.toml --only faults`` gave the
+line below. Each of the nine faults, ``free_stuck`` among them, was caught by
+run rare with seed 6, the eight new ones at the check listed above.
+
+::
+
+    PASS  faults       9 of 9 items passed, 405 s
+
+In the faults check every run of the bench ran on each patched copy. Of the
+twelve runs, only run rare failed on the six RTL faults and on
+``swap_misplaced``, except that run taps with seed 3 also failed on
+``correct_skipped``. Every run failed on ``mean_clip_dropped``, in the model's
+self-test. In run rare, ``free_late``, ``free_early``, ``kept_after_clear``
+and ``swap_misplaced`` each failed only the check written for them. The checks of the set-up steps stop the run with ``BENCH FAIL`` when they do
+not hold, and no fault was planted for them. They are the outcome of the
+clear, ``STATUS`` after the start step, ``GENERATION`` after its swap, and the
+model's generation at the first and last vectors of the block captured into
+``u_snap1`` and at the edge before the placed swap edge.
+
+5.1.4 Times and not covered
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The times below were taken with signoff's checks at commit 448870c (release
+1.1's testbench) and at commit 78d57f8, one after the other, while a release
+build loaded fourteen of the machine's fifteen cores. The checks ran with
+four jobs. Run rare alone was timed with the command of its log, pinned to
+the fifteenth core, and the least of five tries is given. The check times vary
+by more than the change, because most of each is spent building the bench.
+
+==========================================  ==============  ==============
+Figure                                      Release 1.1     Release 2.1
+                                            testbench       testbench
+==========================================  ==============  ==============
+run rare, simulated time                    120 us          139 us
+run rare, least of five                     3.03 s          3.69 s
+twelve runs, summed Verilator time          16.1 s          19.4 s
+bench check, in the same signoff run        123 s           127 s
+coverage check                              127 s           130 s
+mutants check                               421 s           438 s
+==========================================  ==============  ==============
+
+The saturation of the mean correction is reached in one update of one run.
+Seeds 3 and 7 are run by hand only. The free edge is pinned with the fixed
+clock phases of the bench, and the one-edge uncertainty of the request
+synchronizer in silicon is not simulated. The new parts judge the stale bank
+freed at a commit's swap with adaptation stopped, and not a stale bank freed
+by the update's swap while the engine runs.
+
+signoff's gatesim check was run with the bench at commit 78d57f8 on release
+2.0's synthesized and final netlists, which the unchanged RTL still gives.
+Every run passed on both, from three random starts and from all ones, run
+rare included (``PASS gatesim 24 of 24 items passed, 444 s``). The netlists
+were those of release 2.0's build and were not rebuilt.
 
 6. Proofs
 ---------
