@@ -267,7 +267,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/1_synth.v views
 	exit $$status
 
 # The targets that signoff does not measure, on the final layout
-own-checks: scan-shift xcheck check-floorplan check-views
+own-checks: scan-shift xcheck bench-seeds check-floorplan check-views
 	$(MAKE) --no-print-directory -k targets \
 	  TARGET_NETLIST=$(BUILD)/6_final.v \
 	  TARGET_SPEF=$(BUILD)/6_final.spef \
@@ -350,10 +350,14 @@ TARGET_NETLIST ?= $(BUILD)/1_synth.v
 TARGET_SPEF    ?=
 TARGET_DB      ?= $(TARGET_NETLIST)
 
-.PHONY: xcheck vt-mix clock-gating power-ratios targets bench ci ci-parts
+.PHONY: xcheck bench-seeds vt-mix clock-gating power-ratios targets bench ci ci-parts
 
 xcheck:
 	scripts/xcheck.sh
+
+# Run rare with seeds 1 to 9, beyond the twelve runs that sign-off takes
+bench-seeds:
+	scripts/bench_seeds.sh
 
 vt-mix: $(TARGET_DB)
 	scripts/vt_mix.sh $(TARGET_DB)
@@ -426,4 +430,4 @@ bench:
 ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-parts
 
-ci-parts: bench ci-flow early xcheck
+ci-parts: bench ci-flow early xcheck bench-seeds
