@@ -22,7 +22,7 @@ register port: after each update the bench reads back the snapshot, error and
 regressor buffers, the accumulators, the masters and the shadow taps.
 
 The runs are listed below, with the review findings that each covers. The
-bench at commit 78d57f8 passed ``signoff run signoff/timc.toml --only
+bench at commit 0ed11de passed ``signoff run signoff/timc.toml --only
 design,bench``, with 16 of 16 bench items. The run times are given in
 sections 5 and 5.1.
 
@@ -65,7 +65,7 @@ rare            a stale ``u_snap1`` at the generation wrap, after which the
 The results of signoff's mutant and coverage checks on the release 2.0 RTL,
 with the testbenches of release 1.1 and release 2.1, and in the two earlier
 runs of record are listed below. CI runs both checks. The last column is the
-bench at commit 78d57f8, checked with ``signoff run signoff/timc.toml --only
+bench at commit 0ed11de, checked with ``signoff run signoff/timc.toml --only
 design,bench,coverage,mutants -j 4``.
 
 =======================  ==============  ====================  ====================  ====================
@@ -312,7 +312,7 @@ Release 2.1 changes the testbench only. The mean check follows the
 saturation of the master update, and run rare gains three parts, which run
 after the ``u_snap0`` parts and before the configuration reset. The stimuli
 and windows of runs workload, partial and idle are unchanged, and the bench at
-commit 78d57f8 gave the same bench figures as release 2.0 (``bench_cycles``
+commit 0ed11de gave the same bench figures as release 2.0 (``bench_cycles``
 35129, ``bench_adapt_block_cycles`` 10617, latency 6 cycles, 8 samples a
 cycle, 4 taps a phase, full load from 144 ns to 31107.9 ns, idle from 1746.9
 ns to 12414.9 ns, partial load from 1729.1 ns to 12397.1 ns).
@@ -347,14 +347,20 @@ the second saturation takes off the sum, and the mean check allows the sum to
 fall short of the reference by that amount plus the 0 to 7 of the shift. The
 model's self-test adds a case worked by hand, in which a master at 0x7FFFF0
 takes only 15 of a correction of 100, so the sum falls 85 short. With the
-corrected check, the bench binaries of commits 607924f and 78d57f8 passed run
+corrected check, the bench binaries of commits 0101149 and 0ed11de passed run
 rare with seeds 1 to 9, run by hand with the command of its log.
 
-Seeds 3 and 7 are not bench runs of their own. signoff's design check allows
-at most twelve runs, and the bench has twelve. A copy of ``design.json`` with
-both seeds added failed it (``fail bench/runs: 14 runs (at most 12)``). The
-saturation that they reached by chance is reached on purpose in run rare with
-seed 6, by the first part below.
+Seeds 3 and 7 are not among signoff's bench runs, because its design check
+allows at most twelve runs and the bench has twelve. A copy of
+``design.json`` with both seeds added failed it (``fail bench/runs: 14 runs
+(at most 12)``). ``make bench-seeds`` (``scripts/bench_seeds.sh``) therefore
+builds the bench on the RTL with Verilator and runs rare with each seed from
+1 to 9 as a run of its own. It runs in ``make ci`` and among the own checks
+of ``make signoff``. At commit 2d7d6cd all nine passed in 109 s. With the
+allowance for the clipped part taken out of the mean check, every seed
+failed, seed 3 at clk edge 109063 as above. The saturation that seeds 3 and
+7 reached by chance is also reached on purpose in run rare with seed 6, by
+the first part below.
 
 5.1.2 New parts of run rare
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -438,7 +444,7 @@ swap_misplaced         the bench holds the commit's last      the model's genera
                                                               was 18 in every history, read 19``)
 =====================  =====================================  ==========================================
 
-At commit 78d57f8, ``signoff run signoff/timc.toml --only faults`` gave the
+At commit 0ed11de, ``signoff run signoff/timc.toml --only faults`` gave the
 line below. Each of the nine faults, ``free_stuck`` among them, was caught by
 run rare with seed 6, the eight new ones at the check listed above.
 
@@ -461,7 +467,7 @@ model's generation at the first and last vectors of the block captured into
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The times below were taken with signoff's checks at commit 448870c (release
-1.1's testbench) and at commit 78d57f8, one after the other, while a release
+1.1's testbench) and at commit 0ed11de, one after the other, while a release
 build loaded fourteen of the machine's fifteen cores. The checks ran with
 four jobs. Run rare alone was timed with the command of its log, pinned to
 the fifteenth core, and the least of five tries is given. The check times vary
@@ -486,7 +492,7 @@ synchronizer in silicon is not simulated. The new parts judge the stale bank
 freed at a commit's swap with adaptation stopped, and not a stale bank freed
 by the update's swap while the engine runs.
 
-signoff's gatesim check was run with the bench at commit 78d57f8 on release
+signoff's gatesim check was run with the bench at commit 0ed11de on release
 2.0's synthesized and final netlists, which the unchanged RTL still gives.
 Every run passed on both, from three random starts and from all ones, run
 rare included (``PASS gatesim 24 of 24 items passed, 444 s``). The netlists
