@@ -14,8 +14,9 @@ lib_dir=$flow_home/platforms/asap7/lib/NLDM
 max_idle_ratio=0.15
 max_partial_ratio=0.85
 
-# Full load at TT, 10% below release 1.1's 16.86 mW on the same workload
-max_full_tt_mw=15.17
+# Full load at TT, 10% below release 1.1's 16.7916 mW on the same workload
+# with propagated clocks (run propagated-1.1)
+max_full_tt_mw=15.112
 
 fail() {
   echo "POWER FAIL: $*"
