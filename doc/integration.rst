@@ -248,6 +248,35 @@ cfg_clk    SS      121.5 ps         133.9 ps       128.0 ps
 cfg_clk    FF      70.0 ps          77.4 ps        73.5 ps
 =========  ======  ===============  =============  =============
 
+The clock slew at the clock pins is listed below (``make report-clock-pins``
+on the routed block of run record-2.0, flat, one corner at a time, without
+derates). Here each clock pin is driven through the functional constraints'
+BUFx4 driver, as in sign-off, so the arrivals lie 5 to 16 ps later than in
+the table above. Each pin counts once, with the worse of its rising and
+falling slew. The flops' worst slew at TT is the figure that sign-off holds to
+60 ps. The four SRAM clock pins load the tree more than a flop and are listed
+apart. Their worst slew, 104.7 ps at SS, is within the 227 ps of the SRAM
+view.
+
+=========  ======  ===========  ============  ===========  ============================
+Clock      Corner  Sinks        Worst slew    Mean slew    Arrival, earliest to mean
+                                                           to latest
+=========  ======  ===========  ============  ===========  ============================
+clk        SS      5,853 flops  76.8 ps       37.6 ps      391.9, 464.1, 582.0 ps
+clk        TT      5,853 flops  54.3 ps       26.3 ps      285.4, 336.6, 416.9 ps
+clk        FF      5,853 flops  44.2 ps       20.6 ps      224.0, 263.3, 322.7 ps
+clk        SS      4 SRAMs      104.7 ps      87.4 ps      369.8, 426.6, 506.6 ps
+clk        TT      4 SRAMs      77.1 ps       61.0 ps      268.3, 308.8, 365.2 ps
+clk        FF      4 SRAMs      63.4 ps       47.4 ps      210.5, 241.7, 284.7 ps
+cfg_clk    SS      82 flops     28.8 ps       23.7 ps      134.6, 138.1, 141.0 ps
+cfg_clk    TT      82 flops     20.2 ps       16.5 ps      97.9, 100.5, 103.2 ps
+cfg_clk    FF      82 flops     15.9 ps       12.9 ps      76.2, 78.4, 81.0 ps
+=========  ======  ===========  ============  ===========  ============================
+
+The worst flop at every corner of ``clk`` is a correlator register of phase
+1 (``u_adapt.u_correlator.g_phase[1]``), and the worst SRAM pin is that of
+the regressor buffer.
+
 The parent balances each instance's ``clk`` pin so that the block's register
 mean lines up with the clocks of the converter's retiming stage and of the
 DDC's capture registers, and likewise ``cfg_clk`` with the register port's
@@ -293,33 +322,43 @@ on its own clock.
 9. Power
 --------
 
-The power of release 2.0 is listed below, from run record-2.0, with
-release 1.1's standard cells (run record-1.1) beside it. Both columns come
+The power of the block is listed below for release 2.1, whose layout is
+release 2.0's, with release 1.1's standard cells beside it. Both columns come
 from the testbench's idle, partial and workload runs on the final netlist
-with its extracted parasitics (``scripts/power_ratios.sh``, and its report
-script for the SRAMs), at SS and TT. The SRAM column is the four SRAMs
-together, from the SRAM's typical-only Liberty at every corner, so it is an
-estimate. It was taken on run build-2.0's netlist and not again on run
-record-2.0's, since the view charges only the clock and the chip and write
-enables, whose activity is the same in both. The power ratios of the
-specification are taken on the standard cells alone.
+with its extracted parasitics (``scripts/power_ratios.sh``), at SS and TT,
+with the clocks propagated through the built tree, so that each clock pin is
+charged with the slew of its tree (runs propagated-2.0 and propagated-1.1).
+The SRAM column is the four SRAMs together, from the SRAM's typical-only
+Liberty at every corner, so it is an estimate. It was taken on run
+build-2.0's netlist with an ideal clock edge, since the view charges only the
+clock and the chip and write enables, whose activity is the same in every
+build. The power ratios of the specification are taken on the standard cells
+alone.
 
 =======  ======  ===================  ===================  ===================
 Load     Corner  Standard cells (mW)  Release 1.1 (mW)     SRAMs (mW)
 =======  ======  ===================  ===================  ===================
-idle     SS      1.71                 1.80                 12.62 (estimate)
-idle     TT      1.47                 1.57                 12.62 (estimate)
-partial  SS      9.51                 10.10                12.62 (estimate)
-partial  TT      11.25                11.99                12.62 (estimate)
-full     SS      13.15                13.93                12.63 (estimate)
-full     TT      15.87                16.86                12.63 (estimate)
+idle     SS      1.72                 1.80                 12.62 (estimate)
+idle     TT      1.48                 1.57                 12.62 (estimate)
+partial  SS      9.50                 10.05                12.62 (estimate)
+partial  TT      11.22                11.94                12.62 (estimate)
+full     SS      13.13                13.87                12.63 (estimate)
+full     TT      15.83                16.79                12.63 (estimate)
 =======  ======  ===================  ===================  ===================
 
-Idle power is 13.0% of full load at SS and 9.3% at TT, and partial load is
+Idle power is 13.1% of full load at SS and 9.3% at TT, and partial load is
 72.3% and 70.9%, within the specification's 15% and 85%. The standard cells
-draw 5.9% less at full load and TT than in release 1.1, mostly because the
+draw 5.7% less at full load and TT than in release 1.1, mostly because the
 clock tree is built of BUFx4 and BUFx8 in place of BUFx12 (run
-power-screens), which is short of the 10% that release 2.0 aimed at.
+power-screens), which is short of the 10% cut (15.112 mW) that release 2.0
+aimed at. Releases 1.1 and 2.0 published figures with an ideal edge at every
+clock pin (16.86 and 15.87 mW at full load and TT), which are superseded. On
+the same dumps the propagated figures lie 0.15% to 0.43% lower at partial and
+full load, because the kit's flop tables charge the most clock-pin energy at
+the sharpest edge (0.511 fJ at 5 ps against 0.497 fJ at 40 ps on a falling
+SDFHx1 clock). Release 2.0's idle figures lie 0.35% higher, because at idle
+the tree's own buffers, whose inputs now see the slower edges of BUFx4 and
+BUFx8 drivers, carry most of the clock power.
 
 The SRAM figures barely move between loads because the SRAM view charges
 1.345 pJ on every rise and fall of ``clk`` whatever ``ce_in`` and ``we_in``

@@ -34,3 +34,5 @@ eco-slew-2.0,2026-12-25,eco_route,,,,,1322,23279,ECO stage with slew repair on b
 slew-margin-2.0,2026-12-25,final,6.75,0,8.57,0,0,23279,build-2.0 routed again from global route with slew repaired at a 25% margin (21 nets buffered): detailed route 2 h 23 min in eight passes to 0 violations; ECO stage 0 slew violations and no new wires; 53694 placed cells
 record-2.0,2026-12-25,signoff,6.753,0,8.572,0,0,23279,make signoff --record at 89e558a on slew-margin-2.0: SIGNOFF PASS (28 passed; lock N/A outside the project folder); own checks pass but POWER OPEN at 15.871 mW TT full; proofs pass; exit 0 in 1789 s
 release-2.0,2026-12-25,signoff,6.753,0,8.572,0,0,23279,make signoff --release at c604566 (release commit) on slew-margin-2.0: SIGNOFF PASS (30 passed; lock and record passed); own checks pass but POWER OPEN at 15.871 mW TT full; proofs pass; exit 0 in 1911 s
+propagated-1.1,2026-12-26,power,,,,,,23279,scripts/power_ratios.sh at d6017ba on record-1.1's final netlist and SPEF with propagated clocks: full load 16.7916 mW at TT (16.8606 with ideal edges on the same dumps); idle 13.0%/9.3% and partial 72.5%/71.1% of full at SS/TT; exit 0 in 2937 s
+propagated-2.0,2026-12-26,power,,,,,,23279,scripts/power_ratios.sh at d6017ba on record-2.0's final netlist and SPEF with propagated clocks: full load 15.8347 mW at TT (15.8705 with ideal edges), 5.7% below propagated-1.1; idle 13.1%/9.3% and partial 72.3%/70.9% of full at SS/TT; exit 0 in 2910 s
