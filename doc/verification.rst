@@ -486,7 +486,8 @@ mutants check                               421 s           438 s
 ==========================================  ==============  ==============
 
 The saturation of the mean correction is reached in one update of one run.
-Seeds 3 and 7 are run by hand only. The free edge is pinned with the fixed
+Seeds 3 and 7 are not signoff bench runs, and run only in ``make
+bench-seeds`` (section 5.1.1). The free edge is pinned with the fixed
 clock phases of the bench, and the one-edge uncertainty of the request
 synchronizer in silicon is not simulated. The new parts judge the stale bank
 freed at a commit's swap with adaptation stopped, and not a stale bank freed
