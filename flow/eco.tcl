@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 proc extract_to_spef {odb spef} {
   global platform
   file delete $spef
-  exec openroad -exit -no_init -threads 8 << "
+  exec openroad -exit -no_init -threads $::env(TIMC_THREADS) << "
     if {\[catch {
       read_db $odb
       define_process_corner -ext_model_index 0 X
@@ -384,11 +384,9 @@ puts [format "eco: mean arrival %.1f ps, %d leaf nets with late port registers" 
 # Changes that need new wires
 # ==============================================================================
 
-# Any change of wiring sends the router over the whole block, which on the
-# four-tap block ran for over 50 minutes without converging (965 violations,
-# then 962). Hold is therefore repaired only where it falls below 3 ps, and
-# the wiring is changed only for that, for a late port register or for a slew
-# violation.
+# Hold is repaired only where it falls below 3 ps, and the wiring is changed
+# only for that, for a late port register or for a slew violation. Only the
+# nets whose pins change are routed again, and every other wire stays.
 set hold_floor 3.0
 set slew_violations [sta::max_slew_violation_count]
 set rewire [expr {[worst_slack -min] < $hold_floor || [dict size $late] > 0 || $slew_violations > 0}]
@@ -396,9 +394,13 @@ puts [format "eco: hold %.2f ps, %d leaf nets with late port registers, %d slew 
   [worst_slack -min] [dict size $late] $slew_violations [expr {$rewire ? "yes" : "no"}]]
 
 if {$rewire} {
-  # ==============================================================================
-  # Incremental changes
-  # ==============================================================================
+  set eco_start [clock seconds]
+  set eco_dir   $build/5_3_eco
+  file delete -force $eco_dir
+  file mkdir $eco_dir
+
+  # The wiring as it came from the router, for the comparison at the end
+  write_def $eco_dir/before.def
 
   set widths_before {}
   foreach inst [$block getInsts] {
@@ -407,6 +409,10 @@ if {$rewire} {
   set pins_before [pin_records $block]
 
   global_route -start_incremental
+
+  # ==============================================================================
+  # Port register clock buffers
+  # ==============================================================================
 
   set moved 0
   dict for {net members} $late {
@@ -490,81 +496,75 @@ if {$rewire} {
     $inst setPlacementStatus PLACED
   }
 
-  # Every net whose pins were added, removed, moved or resized is routed again.
-  set changed_nets 0
-  dict for {name pins} [pin_records $block] {
+  # ==============================================================================
+  # Nets to route again
+  # ==============================================================================
+
+  # Every net whose pins were added, removed, moved or resized loses its wires.
+  set pins_after [pin_records $block]
+  set edit_nets {}
+  dict for {name pins} $pins_after {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr changed_nets
+    lappend edit_nets $name
   }
-  puts "eco: $changed_nets nets with changed pins"
-
-  # A new cell can cover the access points of its neighbours' pins, and the
-  # router then stops with DRT-1231 on nets that were not touched. The wires of
-  # every net on a cell next to a new one are therefore routed again too.
-  set margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-  set neighbour_nets {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $widths_before [$inst getName]]} continue
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set neighbour_nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $neighbour_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [dict size $neighbour_nets] nets on cells next to new ones"
+  set removed_nets [lmap name [dict keys $pins_before] {
+    if {[dict exists $pins_after $name]} continue
+    set name
+  }]
 
   global_route -end_incremental
 
-  # ==============================================================================
-  # Routing
-  # ==============================================================================
-
-  # The router walks the whole block even for a few nets (its first pass took
-  # 27 minutes and 22 GB here), so it runs only where a net has lost its wires.
-  if {![design_is_routed]} {
-    detailed_route \
-      -output_drc $build/5_3_route_drc.rpt \
-      -verbose 1
-
-    set report [open $build/5_3_route_drc.rpt]
-    set drc_count [regexp -all {violation type:} [read $report]]
-    close $report
-    if {$drc_count != 0} {
-      error "eco: $drc_count routing violations, see 5_3_route_drc.rpt"
+  # The incremental router also takes the wires off nets whose estimate it
+  # changed. Any such net is routed again with the others and listed.
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getName] ni $edit_nets} {
+      puts "eco: net [$net getName] lost its wires in the global router"
+      lappend edit_nets [$net getName]
     }
+  }
+  puts "eco: [llength $edit_nets] nets to route again, [llength $removed_nets] removed"
 
-    if {[check_antennas -report_file $build/5_3_antenna.rpt] != 0} {
-      error "eco: antenna violations, see 5_3_antenna.rpt"
-    }
+  set file [open $eco_dir/nets.txt w]
+  puts $file [join [lsort $edit_nets] "\n"]
+  close $file
+  set file [open $eco_dir/removed.txt w]
+  puts $file [join [lsort $removed_nets] "\n"]
+  close $file
 
-    write_db $build/5_3_eco_routed.odb
-    extract_to_spef $build/5_3_eco_routed.odb $build/5_3_eco_routed.spef
-    read_spef -corner slow $build/5_3_eco_routed.spef
-    read_spef -corner fast $build/5_3_eco_routed.spef
+  # New cells get their supply pins, then the routing runs from the DEF in
+  # sessions of its own (eco_reroute.tcl).
+  global_connect
+  write_def $eco_dir/placed.def
+
+  # ==============================================================================
+  # Routing of the changed nets
+  # ==============================================================================
+
+  exec tclsh $root/flow/eco_reroute.tcl $eco_dir >@ stdout 2>@ stderr
+
+  # No other net may have a new wire
+  set failed [catch {
+    exec python3 $root/scripts/compare_wiring.py --rerouted $eco_dir/nets.txt \
+      --removed $eco_dir/removed.txt --held $eco_dir/regular.txt \
+      $eco_dir/before.def $eco_dir/routed.def > $eco_dir/wiring.txt
+  }]
+  puts [exec tail -n 2 $eco_dir/wiring.txt]
+  if {$failed} {
+    error "eco: wires of other nets changed, see 5_3_eco/wiring.txt"
   }
 
-  if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-  }
+  extract_to_spef $eco_dir/routed.odb $build/5_3_eco_routed.spef
+  read_spef -corner slow $build/5_3_eco_routed.spef
+  read_spef -corner fast $build/5_3_eco_routed.spef
+
+  puts [format "eco: %d nets routed again in %d s" [llength $edit_nets] \
+    [expr {[clock seconds] - $eco_start}]]
 }
 
 # ==============================================================================
@@ -576,6 +576,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_flavours $block
 report_power -corner slow
 
-global_connect
-
-write_db $build/5_3_eco.odb
+# The routed database comes from the routing sessions, with the same netlist
+# as this one and every wire in place.
+if {$rewire} {
+  file copy -force $eco_dir/routed.odb $build/5_3_eco.odb
+} else {
+  global_connect
+  write_db $build/5_3_eco.odb
+}
