@@ -137,8 +137,29 @@ $(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb $(call stamp,flow/d
 
 eco: $(BUILD)/5_3_eco.odb
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_detail_route.odb $(call stamp,flow/eco.tcl flow/rvt.tcl flow/ports.tcl $(TIMING))
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_detail_route.odb $(call stamp,flow/eco.tcl flow/eco_reroute.tcl flow/eco_route.tcl flow/eco_window.tcl scripts/compare_wiring.py flow/rvt.tcl flow/ports.tcl $(TIMING))
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
+# The stage on a copy of a routed database with a hold buffer removed and a
+# large net's driver downsized. The database is not a prerequisite, so that
+# make never rebuilds the flow for this test.
+ECO_SOURCE_DB ?= $(BUILD)/5_2_detail_route.odb
+ECO_PLANTED    ?= build/eco_planted
+
+.PHONY: eco-planted
+
+eco-planted:
+	$(PINNED) tests/eco/eco_planted.sh $(ECO_SOURCE_DB) $(ECO_PLANTED)
+
+# The stage on a copy of a routed database whose own ECO output changed no
+# wire. The new output must have the same wires, cells and places.
+ECO_REFERENCE_DB ?= $(BUILD)/5_3_eco.odb
+ECO_UNCHANGED    ?= build/eco_unchanged
+
+.PHONY: eco-unchanged
+
+eco-unchanged:
+	$(PINNED) tests/eco/eco_unchanged.sh $(ECO_SOURCE_DB) $(ECO_REFERENCE_DB) $(ECO_UNCHANGED)
 
 # ==============================================================================
 # Final database and GDS
