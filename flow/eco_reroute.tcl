@@ -117,9 +117,9 @@ for {set round 1} {$round <= 5} {incr round} {
     $round [router_markers $eco_dir/route_drc_round$round.rpt] [llength $new_violations]]
   if {[llength $new_violations] == 0} break
 
-  # The signal nets of each marker stay regular in the next round. One that
-  # was regular already and still meets a new wire is routed again with the
-  # edit, since its wires then cover the only access to a new pin. A marker
+  # The signal nets of each marker stay regular in the next round. A net met
+  # a second time, in the same round or a later one, is routed again with the
+  # edit, since its wires then lie across the access to a new pin. A marker
   # with a clock net, 30 nm wider on each side, is kept clear instead.
   foreach violation $new_violations {
     puts "eco:   $violation"
