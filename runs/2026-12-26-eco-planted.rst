@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run record: eco-planted, rewiring ECO on planted faults
-=====================================================
+=======================================================
 
 1. Summary
 ----------
