@@ -19,7 +19,7 @@ Run eco-planted is ``make eco-planted`` on a copy of release 2.0's routed
 database (``ECO_SOURCE_DB`` set to that build's ``5_2_detail_route.odb``),
 with ``THREADS=4 CPUS=11-14``, under ``nice -n 19``. Every OpenROAD session of
 the run used 4 threads on cores 11 to 14, beside a full rebuild on cores 0 to
-13. Wall times below are those of that shared machine.
+13, so the wall times below are those of a busy machine.
 
 2. Routing of the changed nets
 ------------------------------
