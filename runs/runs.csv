@@ -37,4 +37,4 @@ release-2.0,2026-12-25,signoff,6.753,0,8.572,0,0,23279,make signoff --release at
 propagated-1.1,2026-12-26,power,,,,,,23279,scripts/power_ratios.sh at d6017ba on record-1.1's final netlist and SPEF with propagated clocks: full load 16.7916 mW at TT (16.8606 with ideal edges on the same dumps); idle 13.0%/9.3% and partial 72.5%/71.1% of full at SS/TT; exit 0 in 2937 s
 propagated-2.0,2026-12-26,power,,,,,,23279,scripts/power_ratios.sh at d6017ba on record-2.0's final netlist and SPEF with propagated clocks: full load 15.8347 mW at TT (15.8705 with ideal edges), 5.7% below propagated-1.1; idle 13.1%/9.3% and partial 72.3%/70.9% of full at SS/TT; exit 0 in 2910 s
 eco-unchanged,2026-12-26,eco,6.75,0,8.57,,,,make eco-unchanged on a copy of release 2.0's routed database: new wires no; wires cells masters and places equal to release 2.0's 5_3_eco.odb (WIRING PASS); 771 s at 4 threads
-eco-planted,2026-12-26,eco,,,,,,,make eco-planted on a copy of release 2.0's routed database with hold8250 removed and place2603 BUFx10 to BUFx2: planting routed in 3 rounds (2068 s; WIRING PASS); stage repaired slew (57 to 0) and hold (1 buffer) and routed 6 nets; window check not clean after 3 rounds; round 4 unfinished at the record
+eco-planted,2026-12-26,eco,,,,,,,make eco-planted on a copy of release 2.0's routed database with hold8250 removed and place2603 BUFx10 to BUFx2: planting routed in 3 rounds (2068 s; WIRING PASS); stage repaired slew (57 to 0) and hold (1 buffer) and routed 6 nets; window check not clean after 3 rounds; round 4 stopped at 84 router violations after its first iteration
