@@ -172,11 +172,12 @@ gave ``WIRING FAIL: 1 cells differ``.
 
 Round 4 of the stage on the planted layout was stopped at 04:53 UTC, after
 the router's first iteration had left 84 violations (rounds 1 to 3: 54, 53
-and 66 at that point), so the stage did not finish. The stage was paused (SIGSTOP) from 04:34 to 04:49 UTC while the run
-of section 5 used the four cores, so its wall time includes 15 minutes of
-pause. Its end, timing after the repair, wiring comparison and the test's
-check of the comparison on a moved wire are therefore not recorded here. The
-timing read by the stage on the planted input is given in the table below.
+and 66 at that point), so the stage did not finish. It had been paused
+(SIGSTOP) from 04:34 to 04:49 UTC while the run of section 5 used the four
+cores. Its wall time, the timing after the repair, the wiring comparison and
+the test's check of the comparison on a moved wire were therefore not
+recorded. The timing that the stage read on the planted input is given in
+the table below.
 
 .. list-table:: Planted input as the stage read it
    :header-rows: 1
