@@ -19,90 +19,95 @@ drives, and a gate that synthesis left unnamed from its neighbours in the
 netlist. `runs/timc_routed.png` shows every routed wire of the same layout and
 `runs/timc_placed.png` the placed cells.
 
-**Release 2.0 passed sign-off with one own target open.** Its layout was
-built from synthesis with this flow, and its run of record (record-2.0)
-ended in SIGNOFF PASS with every own check passed but one: full-load standard-cell power at TT is
-15.87 mW, 5.9% below release 1.1's 16.86 mW and short of the 10% cut
-(15.17 mW) that release 2.0 aimed at, which stands open in
-`signoff/pending` with its cause.
+**Release 2.1 is release 2.0's layout with two items open.** Its layout is
+that of release 2.0's run of record (record-2.0), which ended in SIGNOFF PASS,
+and its release run signs it off with release 2.1's checks. Full-load
+standard-cell power at TT, with the clocks propagated through the tree, is
+15.83 mW, 5.7% below release 1.1's 16.79 mW and short of the 10% cut
+(15.112 mW). The ECO stage's rerouting of only the nets that it changes did
+not converge on its planted test. Both stand open in `signoff/pending` with
+their causes.
 
 ## Release
 
-Release 2.0 is commit c604566, whose release run (release-2.0,
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) ended in
-SIGNOFF PASS with 30 checks passed and exited 0 after 1,911 s
-(`runs/2026-12-25-release-2.0.rst`). Release 1.1 is commit 4b95e89
-and release 1.0 is commit 0412d58.
+This commit is release 2.1. Its release run (release-2.1,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout on release 2.0's
+routed layout) is recorded in `runs/2026-12-26-release-2.1.rst`. Release 2.0 is commit c604566, release
+1.1 is commit 4b95e89 and release 1.0 is commit 0412d58.
 
-**What release 2.0 is and why.** Release 2.0 is the block's next full build,
-made to lower the standard cells' power with the same function, ports,
-latency, outline and specification targets. It folds release 1.1 into the
-source: the stale-bank rule, which release 1.1 added as a functional ECO, now
-stands in the capture unit's RTL, and the testbench is release 1.1's,
-unchanged. Under that rule the engine never takes `u_snap1`, which
-`make proof-snap1` proves over the capture unit and the engine's control, so
-the engine's bank select is tied to `u_snap0` and its read path from
-`u_snap1` is gone. `u_snap1` stays the second capture buffer, read by the
-register port. The layout keeps release 1.1's outline, pin plan, SRAM
-placement and power grid and is built again from synthesis.
+**What release 2.1 is.** Release 2.1 keeps release 2.0's RTL, floorplan and
+flow settings and closes items of its open list:
 
-A breakdown of release 1.1's power by unit and group
-(`runs/2026-12-25-power-breakdown.rst`) put 3.48 mW of its 16.86 mW at full
-load and TT into the clock tree and only 0.11 mW into the hold buffers on
-scan paths. Each measure was then built on release 1.1's placement and
-measured after the clock tree (`runs/2026-12-25-power-screens.rst`):
+- the power figures charge every clock pin with the slew of its tree
+  (`scripts/power_clocks.tcl`), and the cut is judged against release 1.1
+  measured the same way (run propagated-1.1);
+- run rare's mean check follows the second saturation of the master update,
+  which seeds 3 and 7 reached, and `make bench-seeds` runs rare with seeds 1
+  to 9 beside sign-off's twelve runs;
+- run rare fills `u_snap1` across a swap, pins the edge at which a stale bank
+  is freed to its cycle, and clears `ADAPT_EN` one edge after a capture
+  completes, each new check with a planted fault (nine in all);
+- the ECO stage's rewiring path routes only the nets that it changes, by
+  release 1.1's method, and leaves every other wire in place;
+- `make report-clock-pins` gives the clock slew at the clock pins;
+- a rebuild from an empty build folder in the project's folder (run
+  record-2.1) showed that two builds of one commit differ from the clock
+  tree on (below).
 
-| Measure | Estimated saving, full load at TT | Measured on the placed screen | In release 2.0 |
-|---|---|---|---|
-| Scan chains within one clock gate's subtree | 0.11 mW | +0.04 mW (hold buffers on scan paths 2,188 to 81) | yes |
-| Clock tree of BUFx4 and BUFx8, no dummy loads | 0.99 mW | 1.18 mW less | yes |
-| Shorter tree: delay chains out, small gated nets driven by their gates | 0.52 mW | setup broken by 64 to 174 ps, not measured | no |
-| 120 fewer flops at the product cut | 0.31 mW | not built: stage 3's low bits have 19 to 26 ps of slack at SS | no |
-
-SRAM clock gates, clock-gate clones and the platform's multi-bit flops are
-left out of this release, for the reasons in the integration notes
-(`doc/integration.rst`, section 9) and the design review (P3, P4).
+Release 2.0 (`runs/2026-12-25-release-2.0.rst`) folded release 1.1's ECO into
+the RTL, tied the engine's bank select to `u_snap0` on the strength of
+`make proof-snap1`, and built the clock tree of BUFx4 and BUFx8 and the scan
+chains within one clock gate's subtree to lower the power
+(`runs/2026-12-25-power-screens.rst`).
 
 **Power before and after.** The table gives the standard cells' power from
 the testbench's idle, partial and workload runs on each release's final
-netlist with its extracted parasitics (`scripts/power_ratios.sh`), and the
-four SRAMs' power as the estimate of their typical-only view, which is the
-same in both releases.
+netlist with its extracted parasitics (`scripts/power_ratios.sh`), with the
+clocks propagated, beside the figures with an ideal edge at every clock pin
+that releases 1.1 and 2.0 published, which are superseded. Release 2.1's
+layout is release 2.0's, and its figures are those of run propagated-2.0. The four SRAMs add an estimate of 12.62 to 12.63 mW in every load,
+from their typical-only view.
 
-| Load | Corner | Release 1.1 (record-1.1), mW | Release 2.0 (record-2.0), mW | Change | SRAMs (estimate), mW |
+| Load | Corner | Release 1.1 (propagated-1.1), mW | Release 2.1 (propagated-2.0), mW | Change | Superseded, ideal edge: 1.1 / 2.0, mW |
 |---|---|---|---|---|---|
-| idle | SS | 1.80 | 1.71 | -5.2% | 12.62 |
-| idle | TT | 1.57 | 1.47 | -6.2% | 12.62 |
-| partial | SS | 10.10 | 9.51 | -5.8% | 12.62 |
-| partial | TT | 11.99 | 11.25 | -6.2% | 12.62 |
-| full | SS | 13.93 | 13.15 | -5.6% | 12.63 |
-| full | TT | 16.86 | 15.87 | -5.9% | 12.63 |
+| idle | SS | 1.800 | 1.715 | -4.7% | 1.801 / 1.709 |
+| idle | TT | 1.570 | 1.479 | -5.8% | 1.571 / 1.474 |
+| partial | SS | 10.051 | 9.497 | -5.5% | 10.095 / 9.511 |
+| partial | TT | 11.935 | 11.223 | -6.0% | 11.985 / 11.247 |
+| full | SS | 13.872 | 13.132 | -5.3% | 13.931 / 13.153 |
+| full | TT | 16.792 | 15.83 | -5.7% | 16.861 / 15.871 |
 
-Idle is 13.0% of full load at SS and 9.3% at TT, and partial load 72.3% and
-70.9%, within the specification's 15% and 85%. The change is taken on the
-unrounded figures of the run records. The SRAM column was taken on run
-build-2.0's netlist, since the view charges only the clock and the enables,
-whose activity is the same in the final build.
+Idle is 13.1% of full load at SS and 9.3% at TT, and partial load
+72.3% and 70.9%, within the specification's 15% and 85%. Propagation takes 0.15% to 0.43% off
+partial and full load, because the kit's flop tables charge the most
+clock-pin energy at the sharpest edge (integration notes, section 9).
 
 **How each release is built.** Each release builds from its own commit
 with `make signoff`, which rebuilds every result from committed files:
 
-- release 2.0: `make signoff` on this commit builds from synthesis into
+- release 2.1: `make signoff` on this commit builds from synthesis into
   `build/timc/`, signs off, and runs the own checks and the proofs beside
   it; `make views` gives its hand-off views;
+- release 2.0: `git checkout c604566 && make signoff`;
 - release 1.1: `git checkout 4b95e89 && make signoff` builds release 1.0 in
   `build/timc/` and the ECO in `build/timc_eco/`, and `make eco-views` gives
   release 1.1's views;
 - release 1.0: `git checkout 0412d58 && make signoff`.
 
+The clock tree stage orders the port registers by their database handles,
+whose text holds a memory address, so two builds from the same commit can
+differ from the clock tree on (record-2.1 against record-2.0,
+`runs/2026-12-26-release-2.1.rst`, section 5).
+
 ## Targets and results
 
-The table compares the specification's targets with the figures of release
-2.0's run of record (record-2.0, `make signoff SIGNOFF_FLAGS=--record` at
-commit 89e558a on run slew-margin-2.0's layout), beside those of release
-1.1's run of record.
+The table compares the specification's targets with the figures of the
+layout of releases 2.0 and 2.1, from release 2.0's run of record (record-2.0,
+`make signoff SIGNOFF_FLAGS=--record` at commit 89e558a on run
+slew-margin-2.0's layout) and, for power, run propagated-2.0, beside those of
+release 1.1.
 
-| Target | Specification | Release 2.0 (record-2.0) | Release 1.1 (record-1.1) |
+| Target | Specification | Releases 2.1 and 2.0 (record-2.0) | Release 1.1 (record-1.1) |
 |---|---|---|---|
 | Sample clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | +6.75 ps (TT +91.3, FF +135.6); shift +615.5 ps at SS | +6.6 ps |
 | Hold at SS and FF | slack at least 0 | +8.57 ps at FF, +23.1 at SS, +14.9 at TT | +3.2 ps at FF |
@@ -114,10 +119,10 @@ commit 89e558a on run slew-margin-2.0's layout), beside those of release
 | Flops | (none) | 5,935 | 5,952 |
 | Outline | die 22,800 to 23,300 um2 | 213.408 x 109.08 um = 23,279 um2, 59.0% utilization | the same outline |
 | Static IR drop | at most 3% | 1.03% | 0.97% |
-| Standard-cell power, full load at TT | at most 15.17 mW (release 2.0's own target) | 15.87 mW, open | 16.86 mW |
-| Idle and partial load | at most 15% and 85% of full | 13.0% / 9.3%, 72.3% / 70.9% at SS / TT | 12.9% / 9.3%, 72.5% / 71.1% |
+| Standard-cell power, full load at TT, propagated clocks | at most 15.112 mW (10% below release 1.1) | 15.83 mW (propagated-2.0), open | 16.79 mW (propagated-1.1) |
+| Idle and partial load, propagated clocks | at most 15% and 85% of full | 13.1% / 9.3%, 72.3% / 70.9% at SS / TT | 13.0% / 9.3%, 72.5% / 71.1% |
 | DRC | no class beyond a stock block's | 0 violations | 0 |
-| Bench quality | (signoff) | coverage 99.59% of lines, 99.53% of branches; mutants 28 of 30, 17 of 20 in control logic | 99.59%, 99.08%; 28 of 30, 17 of 20 |
+| Bench quality | (signoff) | release 2.1's bench: coverage 99.59% of lines, 99.53% of branches; mutants 28 of 30, 17 of 20 in control logic; planted faults 9 of 9 | 99.59%, 99.08%; 28 of 30, 17 of 20; 1 of 1 |
 
 The first build of release 2.0 (run build-2.0) routed clean but broke the
 slew limit on one net of 64 loads whose global-route estimate was 293 ps
@@ -128,29 +133,29 @@ margin, and the layout was routed again from there
 
 ## Closed and open
 
-Closed in release 2.0: release 1.1 folded into the source with one
-testbench; the engine's unreachable read path from `u_snap1` removed on the
-strength of a proof; the planted fault of the free term in the main
-configuration; scan chains within one clock gate's subtree (scan-path hold
-buffers 2,188 to 81 on the placed screen); a clock tree of BUFx4 and BUFx8
-(1.18 mW less at full load and TT on the placed screen); slew repaired at
-global route with a margin, so that the routed block meets the slew limit
-without a rewiring ECO; release 2.0's run of record. Closed in release
-1.1 and 1.0 as listed at their release commits.
+Closed in release 2.1: power figures with the clocks propagated through the
+tree and the cut judged on them; run rare's mean check at seeds 3 and 7
+(the check missed the second saturation of the master update, and the RTL
+was right), with seeds 1 to 9 run by `make bench-seeds`; a run that fills
+`u_snap1` across a swap; the freeing edge pinned to its cycle; the CTRL
+write that clears `ADAPT_EN` one edge after a capture completes; eight
+planted faults for the new checks; the clock slew at the clock pins in the
+integration notes; the lock check in a run from the project's folder.
+Closed in releases 2.0, 1.1 and 1.0 as listed at their release commits.
 
 Still open:
 
-- full-load standard-cell power at TT is 15.87 mW against the 15.17 mW of a
-  10% cut (`signoff/pending`, `power_full_load`); a shorter clock tree broke
-  setup in every form tried, and stage 3 cannot take the product cut's
-  adder (`runs/2026-12-25-power-screens.rst`);
-- the ECO stage's rewiring path (hold repair, late port registers, slew)
-  routes the whole block, which did not converge on release 2.0's first
-  build; release 2.0 needed no new wires there, and a reroute of only the
-  changed nets, as release 1.1's ECO did, is not in the stage;
-- run record-2.0 ran from a clone outside the project's folder, so its lock
-  check found no locked files and was not applicable; the release run
-  compared them;
+- full-load standard-cell power at TT is 15.83 mW with propagated clocks
+  against the 15.112 mW of a 10% cut (`signoff/pending`, `power_full_load`);
+  a shorter clock tree broke setup in every form tried, and stage 3 cannot
+  take the product cut's adder (`runs/2026-12-25-power-screens.rst`);
+- the ECO stage routes only the nets that it changes, but on its planted
+  test (a hold buffer removed, a 56-load driver downsized) the rounds did
+  not converge: rerouted neighbours pushed violations onto their own
+  neighbours (`signoff/pending`, `eco_reroute`; run eco-planted);
+- the clock tree stage orders port registers by database handle, so a
+  rebuild of one commit can give a different tree and layout (run
+  record-2.1); the fix changes the layout and is left to its own release;
 - mutant 95 of the bridge survives: it moves `reg_ack` of a request queued
   behind a cut-off buffer read by one `cfg_clk` cycle, a latency that the
   interface specification does not fix (`make proof-bridge` gives the
@@ -159,12 +164,10 @@ Still open:
   Booth proofs' composition rest on reasoning, and the proof that the engine
   never needs `u_snap1` assumes `scan_en` at 0; signoff still counts all five
   survivors, since it reads no outside proof;
-- run rare fails its mean check with seeds 3 and 7 (one master saturates
-  after 254 random commits); the bench runs seed 6;
-- no run fills `u_snap1` across a swap, and the freeing edge is pinned only
-  to within the spacing of the `BANK_STATUS` reads;
-- the power figures take the clock pins at an ideal edge, so the larger
-  slews of the smaller clock buffers are not charged;
+- the checks of the new rare parts' set-up steps have no planted fault, the
+  freeing edge is pinned with the bench's fixed clock phases, and a stale
+  bank freed by an update's own swap while the engine runs is not judged to
+  the cycle;
 - the SRAM figures rest on its typical-only view, whose clock energy does
   not follow the chip enable;
 - the view check times the block with the same OpenSTA as the views'
@@ -206,7 +209,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 the flow through global placement with its constraint and supply checks, the
 early sign-off run on the placed database, the floorplan check and the
 four-state check, with the bench checks and the flow side by side
-(`make -j 3`). From a clean checkout of commit 5bd2900 with an empty HOME, `.ci/run` passed in 906 s (15 min), with nothing else running. `make signoff` rebuilds the block from synthesis to
+(`make -j 3`), and `make bench-seeds`. From a clean checkout of commit
+dbdf893 with an empty HOME, `.ci/run` passed in 1,108 s (18 min) while a
+rebuild loaded fourteen of the fifteen cores. `make signoff` rebuilds the block from synthesis to
 GDS with fourteen threads on cores 0 to 13, builds the views, and then runs
 signoff on cores 0 to 7 while the project's own checks and the proofs of the
 surviving mutants (`make proofs`) run on cores 8 to 14
@@ -214,7 +219,12 @@ surviving mutants (`make proofs`) run on cores 8 to 14
 `SIGNOFF_FLAGS=--release` applies the release bars). The mutants, coverage
 and planted fault run there. `make power-breakdown` gives the power by unit
 and group on the placed database after the clock tree, and
-`make power-breakdown-routed` on the final layout. `make image` draws the
+`make power-breakdown-routed` on the final layout, both with propagated
+clocks. `make report-clock-pins` gives the clock slew and arrival at the
+flop and SRAM clock pins at SS, TT and FF. `make eco-planted` runs the ECO
+stage on a copy of a routed database with planted hold and slew faults, and
+`make eco-unchanged` shows that the stage changes no wire on a layout that
+needs none (`ECO_SOURCE_DB` names the input). `make image` draws the
 pictures in `runs/`. Each stage saves a database under `build/timc/`, and
 `make` redoes a stage only when the content of its scripts or sources has
 changed, not their dates.
@@ -249,17 +259,21 @@ once on a deliberately broken input and failed.
 | Constraints, macros, supplies | `make ci-report` | no unconstrained endpoint or unmatched constraint |
 | Clock gating | `scripts/clock_gating.sh NETLIST` | at least 90% of flops gated |
 | Vt mix | `scripts/vt_mix.sh NETLIST_OR_ODB` | at most 32% SLVT |
-| Power | `scripts/power_ratios.sh NETLIST [SPEF]` | full load at TT at most 15.17 mW; idle at most 15%, partial load at most 85% of full load |
+| Power | `scripts/power_ratios.sh NETLIST [SPEF]` | full load at TT at most 15.112 mW with propagated clocks; idle at most 15%, partial load at most 85% of full load |
+| Run rare with seeds 1 to 9 | `make bench-seeds` | every run passes on the RTL |
 | Scan shift through every chain | `make scan-shift` | each `scan_out` repeats its `scan_in` after exactly the chain's length |
 | Hand-off views | `make check-views` | LEF against the database and the pin table; late and early Liberty arcs within 2 ps or 2% of flat timing at SS and FF; a parent's timing equal to the views' |
 | Surviving mutants and the tie | `make proofs` (`make proof-booth`, `make proof-engine`, `make proof-snap1`) | mutants 6, 23, 92 and 94 equal to the RTL, each counter-mutant of the same line refuted; the engine never needs `u_snap1`, and the counter-mutant in which capture prefers the higher bank fails |
 
-The power check fails above 15.17 mW at full load and TT (on release 1.1's
+The power check fails above 15.112 mW at full load and TT (on release 1.1's
 routed netlist it printed `POWER FAIL: full-load power at TT is 16.860740
-mW, above 15.17 mW`), and a miss can stand only as `POWER OPEN` under its
-own row `power_full_load` in `signoff/pending`. `make power-breakdown`
-is a report, not a check, and fails on a missing SPEF or a dump cut before
-its window ends.
+mW, above 15.17 mW` before the threshold moved), and a miss can stand only
+as `POWER OPEN` under its own row `power_full_load` in `signoff/pending`. It
+stops on an unknown `POWER_CLOCKS` and on a netlist with parasitics but no
+clock tree. `make bench-seeds` failed every seed with the mean check's
+allowance for the clipped part taken out. `make power-breakdown` is a
+report, not a check, and fails on a missing SPEF or a dump cut before its
+window ends.
 
 In run record-2.0 the own checks gave SCAN PASS (8 chains, 5,935 flops),
 XCHECK PASS, `check_floorplan: clean`, CHECK VIEWS PASS, VT PASS (2.03%
