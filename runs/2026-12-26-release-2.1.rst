@@ -193,11 +193,82 @@ later move can change between two sessions. The detailed placement after
 the tree then held 50,360 cells against 50,362, and the first pass of
 detailed routing found 13,732 violations against 13,576.
 
+Global route then found the same 31 slew violations and ended with setup
++0.05 ps and hold +10.06 ps on its estimate (+0.02 and +9.82 ps in release
+2.0). Detailed routing took 3 h 41 min in six passes (13,732, 1,651, 961,
+65, 3 and 0 violations), against 2 h 23 min and eight passes in release
+2.0, on a machine that the other runs of this record loaded as well. The
+figures at the ECO stage's input are compared below, from the flow's timing
+on the extracted layout (no OCV table, so not sign-off's figures).
+
+===============================  ==============  ==============
+Figure at the ECO stage          record-2.0      record-2.1
+===============================  ==============  ==============
+cells before the ECO             53,678          53,777
+setup, worst slack               +8.33 ps        +5.67 ps
+hold, worst slack                +4.41 ps        +5.42 ps
+setup rounds before the swap     none            2 (250 cells faster)
+cells in the six swap passes     35,393          33,507
+hold after the swap              +8.57 ps        -2.56 ps
+new wires                        no              yes
+===============================  ==============  ==============
+
+Setup stood below the stage's 6 ps margin, so the stage first made 250
+cells faster, and hold then fell to -2.56 ps, below its 3 ps floor. The
+clone holds commit 448870c, whose rewiring path repairs hold (2 buffers, 4
+nets with changed pins, 111 nets on cells next to them) and then routes the
+whole block, the path that did not converge on release 2.0's first build.
+It was still in that routing when this record was written, so record-2.1
+gave no sign-off verdict, and its figures cannot be compared with
+record-2.0's beyond the table above. Two builds of one commit give
+different layouts, and the second needs the rewiring that the ECO stage
+cannot yet finish. Both stand open in ``signoff/pending``
+(``rebuild_order``, ``eco_reroute``). The fix, sorting the port registers by
+name, changes the layout and is left to its own release.
+
 6. Release run
 --------------
 
 Run release-2.1 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-clone of the release commit in the project's folder, with ``build/`` linked
-to a copy of run slew-margin-2.0's folder, the layout of record-2.0. Its
-results are given below once it has ended.
+clone of the release commit eb376d8 in the project's folder, with ``build/``
+linked to a copy of run slew-margin-2.0's folder, the layout of run
+record-2.0, started at 04:55 UTC beside the rebuild of section 5. ``make``
+redid the ECO stage, whose scripts changed, and every stage after it. The
+stage read ``eco: hold 8.57 ps, 0 leaf nets with late port registers, 0 slew
+violations, new wires: no`` and swapped the same 34,620 cells to RVT as in
+release 2.0. The tool's last line and the own checks and proofs::
 
+    SIGNOFF PASS timc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SCAN PASS: 8 chains, 5935 flops, scan_out equals scan_in delayed by each chain's length
+    XCHECK PASS
+    SEEDS PASS: 9 runs
+    CHECK VIEWS PASS
+    VT PASS
+    GATING PASS
+    POWER OPEN: full-load power at TT is 15.834720 mW, above 15.112 mW, listed in signoff/pending as power_full_load
+    clocks propagated: clk,cfg_clk
+    POWER OPEN: every other item passed; open: power_full_load
+    PROOF PASS booth: mutants 6 and 23 leave timc_row.sample unchanged (12 lemmas proved, 4 counter-mutant runs fail with counterexamples, 34 s)
+    PROOF PASS engine: restart PASS (152 s), restart_counter FAIL (3 s), pass_end PASS (3 s), pass_end_counter FAIL (13 s), pass_end differs in scan shift at clock 2061
+    PROOF PASS snap1: tied PASS (6 s), untied PASS (6 s), prefer_high FAIL (103 s), prefer_high breaks '!(waiting_bank && fresh[1])' at step 1029, clk edge 515
+
+The report marks the release bars as applied (``release`` true) with no check
+left out. The lock check passed (2 of 2 items), the record check passed (27
+of 27 items) against run record-2.0's ``runs/signoff.csv``, which the
+release commit keeps because the layout is the same, and the faults check
+caught all nine planted faults (``PASS faults 9 of 9 items passed, 449
+s``). The power check gave the figures of run propagated-2.0 to the last
+digit (idle 1.4786 and 1.7152 mW, partial 11.2226 and 9.4966 mW, full
+15.8347 and 13.1316 mW at TT and SS). ``make signoff`` exited with status 0
+after 3,963 s (1 h 6 min) on the loaded machine.
+
+7. Not done
+-----------
+
+Run record-2.1 did not reach sign-off within this record (section 5), so
+no run of release 2.1 was both a rebuild and a run of record, and
+``runs/signoff.csv`` holds record-2.0's figures. The ECO stage's planted test
+did not converge (section 4), and its wall time, its timing after repair and
+a sign-off routing check of a repaired layout were not measured. The seeds 3
+and 7 runs are not among signoff's bench runs, whose number it caps at
+twelve, and run only in ``make bench-seeds``.

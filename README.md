@@ -21,7 +21,8 @@ netlist. `runs/timc_routed.png` shows every routed wire of the same layout and
 
 **Release 2.1 is release 2.0's layout with two items open.** Its layout is
 that of release 2.0's run of record (record-2.0), which ended in SIGNOFF PASS,
-and its release run signs it off with release 2.1's checks. Full-load
+and its release run (release-2.1) ended in SIGNOFF PASS with release 2.1's
+checks. Full-load
 standard-cell power at TT, with the clocks propagated through the tree, is
 15.83 mW, 5.7% below release 1.1's 16.79 mW and short of the 10% cut
 (15.112 mW). The ECO stage's rerouting of only the nets that it changes did
@@ -30,9 +31,11 @@ their causes.
 
 ## Release
 
-This commit is release 2.1. Its release run (release-2.1,
+Release 2.1 is commit eb376d8, whose release run (release-2.1,
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout on release 2.0's
-routed layout) is recorded in `runs/2026-12-26-release-2.1.rst`. Release 2.0 is commit c604566, release
+routed layout) ended in SIGNOFF PASS with 30 checks passed, the lock and
+record checks among them, and exited 0 after 3,963 s
+(`runs/2026-12-26-release-2.1.rst`). Release 2.0 is commit c604566, release
 1.1 is commit 4b95e89 and release 1.0 is commit 0412d58.
 
 **What release 2.1 is.** Release 2.1 keeps release 2.0's RTL, floorplan and
@@ -154,8 +157,12 @@ Still open:
   not converge: rerouted neighbours pushed violations onto their own
   neighbours (`signoff/pending`, `eco_reroute`; run eco-planted);
 - the clock tree stage orders port registers by database handle, so a
-  rebuild of one commit can give a different tree and layout (run
-  record-2.1); the fix changes the layout and is left to its own release;
+  rebuild of one commit can give a different tree and layout; the rebuild
+  from an empty folder (run record-2.1) reached the ECO stage with hold at
+  -2.56 ps after the swap, and its whole-block rewiring at that commit had
+  not ended when it was recorded, so release 2.1 has no rebuild of record
+  (`signoff/pending`, `rebuild_order`); the fix changes the layout and is
+  left to its own release;
 - mutant 95 of the bridge survives: it moves `reg_ack` of a request queued
   behind a cut-off buffer read by one `cfg_clk` cycle, a latency that the
   interface specification does not fix (`make proof-bridge` gives the
@@ -275,7 +282,10 @@ allowance for the clipped part taken out. `make power-breakdown` is a
 report, not a check, and fails on a missing SPEF or a dump cut before its
 window ends.
 
-In run record-2.0 the own checks gave SCAN PASS (8 chains, 5,935 flops),
+In run release-2.1 the own checks gave SCAN PASS, XCHECK PASS, SEEDS PASS
+(9 runs), `check_floorplan: clean`, CHECK VIEWS PASS, VT PASS, GATING PASS
+and `POWER OPEN: full-load power at TT is 15.834720 mW, above 15.112 mW`,
+and the three proofs passed. In run record-2.0 the own checks gave SCAN PASS (8 chains, 5,935 flops),
 XCHECK PASS, `check_floorplan: clean`, CHECK VIEWS PASS, VT PASS (2.03%
 SLVT), GATING PASS (5,876 of 5,935 flops gated) and `POWER OPEN:
 full-load power at TT is 15.870520 mW, above 15.17 mW, listed in
