@@ -19,15 +19,16 @@ drives, and a gate that synthesis left unnamed from its neighbours in the
 netlist. `runs/timc_routed.png` shows every routed wire of the same layout and
 `runs/timc_placed.png` the placed cells.
 
-**Release 2.1 is release 2.0's layout with two items open.** Its layout is
-that of release 2.0's run of record (record-2.0), which ended in SIGNOFF PASS,
-and its release run (release-2.1) ended in SIGNOFF PASS with release 2.1's
-checks. Full-load
+**Release 2.1 is release 2.0's layout with three items open.** Its layout
+is that of release 2.0's run of record (record-2.0), and its release run
+(release-2.1) ended in SIGNOFF PASS with release 2.1's checks. Full-load
 standard-cell power at TT, with the clocks propagated through the tree, is
 15.83 mW, 5.7% below release 1.1's 16.79 mW and short of the 10% cut
 (15.112 mW). The ECO stage's rerouting of only the nets that it changes did
-not converge on its planted test. Both stand open in `signoff/pending` with
-their causes.
+not converge on its planted test. A rebuild from an empty folder gave a
+different clock tree, because the clock tree stage orders port registers by
+database handle, and needed that rerouting. All three stand open in
+`signoff/pending` with their causes.
 
 ## Release
 
