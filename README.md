@@ -69,8 +69,9 @@ the testbench's idle, partial and workload runs on each release's final
 netlist with its extracted parasitics (`scripts/power_ratios.sh`), with the
 clocks propagated, beside the figures with an ideal edge at every clock pin
 that releases 1.1 and 2.0 published, which are superseded. Release 2.1's
-layout is release 2.0's, and its figures are those of run propagated-2.0. The four SRAMs add an estimate of 12.62 to 12.63 mW in every load,
-from their typical-only view.
+layout is release 2.0's, and its figures are those of run propagated-2.0,
+which the release run gave again. The four SRAMs add an estimate of 12.62 to
+12.63 mW in every load, from their typical-only view.
 
 | Load | Corner | Release 1.1 (propagated-1.1), mW | Release 2.1 (propagated-2.0), mW | Change | Superseded, ideal edge: 1.1 / 2.0, mW |
 |---|---|---|---|---|---|
@@ -79,11 +80,11 @@ from their typical-only view.
 | partial | SS | 10.051 | 9.497 | -5.5% | 10.095 / 9.511 |
 | partial | TT | 11.935 | 11.223 | -6.0% | 11.985 / 11.247 |
 | full | SS | 13.872 | 13.132 | -5.3% | 13.931 / 13.153 |
-| full | TT | 16.792 | 15.83 | -5.7% | 16.861 / 15.871 |
+| full | TT | 16.792 | 15.835 | -5.7% | 16.861 / 15.871 |
 
 Idle is 13.1% of full load at SS and 9.3% at TT, and partial load
-72.3% and 70.9%, within the specification's 15% and 85%. Propagation takes 0.15% to 0.43% off
-partial and full load, because the kit's flop tables charge the most
+72.3% and 70.9%, within the specification's 15% and 85%. Propagation takes
+0.15% to 0.43% off partial and full load, because the kit's flop tables charge the most
 clock-pin energy at the sharpest edge (integration notes, section 9).
 
 **How each release is built.** Each release builds from its own commit
@@ -91,7 +92,10 @@ with `make signoff`, which rebuilds every result from committed files:
 
 - release 2.1: `make signoff` on this commit builds from synthesis into
   `build/timc/`, signs off, and runs the own checks and the proofs beside
-  it; `make views` gives its hand-off views;
+  it; `make views` gives its hand-off views. The signed-off layout is
+  release 2.0's build (run slew-margin-2.0). A build from an empty folder
+  differs from it from the clock tree on (`rebuild_order` below), and the
+  one made for release 2.1 (run record-2.1) had no verdict;
 - release 2.0: `git checkout c604566 && make signoff`;
 - release 1.1: `git checkout 4b95e89 && make signoff` builds release 1.0 in
   `build/timc/` and the ECO in `build/timc_eco/`, and `make eco-views` gives
