@@ -222,8 +222,8 @@ the flow through global placement with its constraint and supply checks, the
 early sign-off run on the placed database, the floorplan check and the
 four-state check, with the bench checks and the flow side by side
 (`make -j 3`), and `make bench-seeds`. From a clean checkout of commit
-dbdf893 with an empty HOME, `.ci/run` passed in 1,108 s (18 min) while a
-rebuild loaded fourteen of the fifteen cores. `make signoff` rebuilds the block from synthesis to
+4a3e809 with an empty HOME, `.ci/run` passed in 1,364 s (23 min) while a
+detailed route loaded fourteen of the fifteen cores (1,108 s at dbdf893). `make signoff` rebuilds the block from synthesis to
 GDS with fourteen threads on cores 0 to 13, builds the views, and then runs
 signoff on cores 0 to 7 while the project's own checks and the proofs of the
 surviving mutants (`make proofs`) run on cores 8 to 14
