@@ -218,11 +218,28 @@ cells faster, and hold then fell to -2.56 ps, below its 3 ps floor. The
 clone holds commit 448870c, whose rewiring path repairs hold (2 buffers, 4
 nets with changed pins, 111 nets on cells next to them) and then routes the
 whole block, the path that did not converge on release 2.0's first build.
-It was still in that routing when this record was written, so record-2.1
-gave no sign-off verdict, and its figures cannot be compared with
-record-2.0's beyond the table above. Two builds of one commit give
-different layouts, and the second needs the rewiring that the ECO stage
-cannot yet finish. Both stand open in ``signoff/pending``
+Its first pass left 1,415 violations, and its second pass had 1,288 at 80%
+at 06:51 UTC, when the run was stopped after 5 h 19 min, so record-2.1 gave no sign-off
+verdict, and its figures cannot be compared with record-2.0's beyond the
+table above.
+
+Run eco-rebuild is release 2.1's ECO stage (``flow/eco.tcl`` at commit
+4a3e809) on a copy of record-2.1's routed database, with four threads on
+cores 11 to 14. It read the same hold of -2.56 ps, inserted 2 hold buffers,
+and routed only the 4 changed nets, in two rounds::
+
+    eco: round 1, 0 router markers against held wiring, 1 new markers in the windows
+    eco: round 2, 0 router markers against held wiring, 0 new markers in the windows
+    wiring: 54475 nets before, 54477 after, 2 added, 2 rerouted, 0 removed, 0 other nets changed
+    WIRING PASS
+    eco: 4 nets routed again in 698 s
+
+The stage ended with setup +9.36 ps and hold +9.62 ps on the flow's timing of
+its extracted result, 0 slew and capacitance violations, 0 router markers in
+the edit's windows and no antenna violation, and took 1,765 s in all. Its
+database was not taken through the final stage or sign-off. Two builds of one commit give
+different layouts, and the second needed rewiring, which release 2.1's ECO
+stage finished on a copy and the clone's older stage did not. Both stand open in ``signoff/pending``
 (``rebuild_order``, ``eco_reroute``). The fix, sorting the port registers by
 name, changes the layout and is left to its own release.
 
@@ -265,7 +282,8 @@ after 3,963 s (1 h 6 min) on the loaded machine.
 7. Not done
 -----------
 
-Run record-2.1 did not reach sign-off within this record (section 5), so
+Run record-2.1 did not reach sign-off within this record (section 5), and
+run eco-rebuild's database was not signed off, so
 no run of release 2.1 was both a rebuild and a run of record, and
 ``runs/signoff.csv`` holds record-2.0's figures. The ECO stage's planted test
 did not converge (section 4), and its wall time, its timing after repair and

@@ -38,5 +38,6 @@ propagated-1.1,2026-12-26,power,,,,,,23279,scripts/power_ratios.sh at d6017ba on
 propagated-2.0,2026-12-26,power,,,,,,23279,scripts/power_ratios.sh at d6017ba on record-2.0's final netlist and SPEF with propagated clocks: full load 15.8347 mW at TT (15.8705 with ideal edges), 5.7% below propagated-1.1; idle 13.1%/9.3% and partial 72.3%/70.9% of full at SS/TT; exit 0 in 2910 s
 eco-unchanged,2026-12-26,eco,6.75,0,8.57,,,,make eco-unchanged on a copy of release 2.0's routed database: new wires no; wires cells masters and places equal to release 2.0's 5_3_eco.odb (WIRING PASS); 771 s at 4 threads
 eco-planted,2026-12-26,eco,,,,,,,make eco-planted on a copy of release 2.0's routed database with hold8250 removed and place2603 BUFx10 to BUFx2: planting routed in 3 rounds (2068 s; WIRING PASS); stage repaired slew (57 to 0) and hold (1 buffer) and routed 6 nets; window check not clean after 3 rounds; round 4 stopped at 84 router violations after its first iteration
-record-2.1,2026-12-26,eco,,,,,,23279,make signoff --record from a clean clone of 448870c in the project folder with an empty build folder: synthesis and placement equal to release 2.0; clock tree differs (port registers ordered by database handle); detailed route 3 h 41 min in six passes to 0 violations; ECO hold -2.56 ps after the swap so whole-block rewiring; still routing when recorded; no verdict
+record-2.1,2026-12-26,eco,,,,,,23279,make signoff --record from a clean clone of 448870c in the project folder with an empty build folder: synthesis and placement equal to release 2.0; clock tree differs (port registers ordered by database handle); detailed route 3 h 41 min in six passes to 0 violations; ECO hold -2.56 ps after the swap so whole-block rewiring (1415 violations after the first pass); stopped at 06:51 in the second pass; no verdict
 release-2.1,2026-12-26,signoff,6.753,0,8.572,0,0,23279,make signoff --release at eb376d8 (release commit) on a copy of slew-margin-2.0: ECO redone with no new wires; SIGNOFF PASS (30 passed; lock 2/2 and record 27/27); own checks pass and SEEDS PASS but POWER OPEN at 15.835 mW TT full with propagated clocks; proofs pass; exit 0 in 3963 s
+eco-rebuild,2026-12-26,eco,9.36,0,9.62,,0,23279,flow/eco.tcl at 4a3e809 on a copy of record-2.1's routed database (4 threads): hold -2.56 ps after the swap; 2 hold buffers; 4 nets rerouted in 2 rounds (698 s); WIRING PASS with 0 other nets changed; 0 window markers; stage 1765 s; not signed off

@@ -160,14 +160,17 @@ Still open:
 - the ECO stage routes only the nets that it changes, but on its planted
   test (a hold buffer removed, a 56-load driver downsized) the rounds did
   not converge: rerouted neighbours pushed violations onto their own
-  neighbours (`signoff/pending`, `eco_reroute`; run eco-planted);
+  neighbours (`signoff/pending`, `eco_reroute`; run eco-planted); on the
+  rebuild's real hold miss it converged in two rounds (run eco-rebuild);
 - the clock tree stage orders port registers by database handle, so a
   rebuild of one commit can give a different tree and layout; the rebuild
   from an empty folder (run record-2.1) reached the ECO stage with hold at
-  -2.56 ps after the swap, and its whole-block rewiring at that commit had
-  not ended when it was recorded, so release 2.1 has no rebuild of record
-  (`signoff/pending`, `rebuild_order`); the fix changes the layout and is
-  left to its own release;
+  -2.56 ps after the swap, and its clone's older whole-block rewiring was
+  stopped in its second pass, so release 2.1 has no rebuild of record
+  (`signoff/pending`, `rebuild_order`); release 2.1's ECO stage repaired a
+  copy of that layout with 4 nets rerouted and no other wire changed (run
+  eco-rebuild), which was not signed off; the fix of the order changes the
+  layout and is left to its own release;
 - mutant 95 of the bridge survives: it moves `reg_ack` of a request queued
   behind a cut-off buffer read by one `cfg_clk` cycle, a latency that the
   interface specification does not fix (`make proof-bridge` gives the
