@@ -36,9 +36,11 @@ module timc_master #(
   logic [2:0]                 fetch_phase;
   logic [1:0]                 fetch_tap;
   logic [4:0]                 fetch_index;
+  logic                       updating;
+  logic                       step_clk;
+  logic [5:0]                 update_step;
   logic signed [39:0]         accumulator_signed;
   logic [39:0]                shifted;
-  logic [26:0]                correction_term;
   logic [39:0]                term_next;
 
   logic                       operand_clk;
@@ -57,6 +59,10 @@ module timc_master #(
   logic [2:0]                 result_phase;
   logic [1:0]                 result_tap;
   logic [23:0]                result;
+  logic [26:0]                tap_sum;
+  logic [27:0]                corrected_sum;
+  logic                       corrected_overflow;
+  logic [23:0]                corrected;
   logic                       update_write;
   logic                       total_valid;
   logic [26:0]                total_next;
@@ -102,20 +108,29 @@ module timc_master #(
   // Sweep stage 2: operands
   // ===========================================================================
 
-  assign fetch_index        = 5'(fetch_phase * TAPS + fetch_tap);
-  assign accumulator_signed = accumulator;
-  assign shifted            = accumulator_signed >>> step;
-  assign correction_term    = partial_sum[27*fetch_tap +: 27];
+  // Both update sweeps form m - (acc >>> STEP) from the unchanged master, so
+  // STEP is held for the whole update to give them the same m'.
+  assign updating = subtract_mode | correct | add_mode;
 
-  // Shifted accumulator while subtracting, mean correction while adding, zero while summing
-  always_comb begin
-    term_next = '0;
-    if (subtract_mode) begin
-      term_next = shifted;
-    end else if (add_mode) begin
-      term_next = {{13{correction_term[26]}}, correction_term};
+  timc_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (rst | (~updating & (update_step != step))),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    if (rst) begin
+      update_step <= 6'd0;
+    end else begin
+      update_step <= step;
     end
   end
+
+  assign fetch_index        = 5'(fetch_phase * TAPS + fetch_tap);
+  assign accumulator_signed = accumulator;
+  assign shifted            = accumulator_signed >>> update_step;
+  assign term_next          = (subtract_mode | add_mode) ? shifted : 40'd0;
 
   timc_clock_gate u_operand_gate (
     .clk         (clk),
@@ -135,7 +150,7 @@ module timc_master #(
   // Sweep stage 3: saturating add
   // ===========================================================================
 
-  assign update_sum      = {{17{operand[23]}}, operand} + (subtract_mode ? ~{term[39], term} : {term[39], term}) + 41'(subtract_mode);
+  assign update_sum      = {{17{operand[23]}}, operand} - {term[39], term};
   assign update_overflow = ~((&update_sum[40:23]) | ~(|update_sum[40:23]));
   assign update_value    = update_overflow ? {update_sum[40], {23{~update_sum[40]}}} : update_sum[23:0];
 
@@ -157,9 +172,16 @@ module timc_master #(
   // Sweep stage 4: master write and the sums over the phases of each tap
   // ===========================================================================
 
-  assign update_write = result_valid & (subtract_mode | add_mode);
+  // The subtract sweep only sums m'. The add sweep writes m'' = m' + the mean
+  // correction, so each master changes once per update.
+  assign tap_sum            = partial_sum[27*result_tap +: 27];
+  assign corrected_sum      = {{4{result[23]}}, result} + {tap_sum[26], tap_sum};
+  assign corrected_overflow = ~((&corrected_sum[27:23]) | ~(|corrected_sum[27:23]));
+  assign corrected          = corrected_overflow ? {corrected_sum[27], {23{~corrected_sum[27]}}} : corrected_sum[23:0];
+
+  assign update_write = result_valid & add_mode;
   assign total_valid  = result_valid & (sum_mode | subtract_mode);
-  assign total_next   = (result_first ? 27'd0 : partial_sum[27*result_tap +: 27]) + {{3{result[23]}}, result};
+  assign total_next   = (result_first ? 27'd0 : tap_sum) + {{3{result[23]}}, result};
 
   for (genvar index = 0; index < TAPS; index++) begin : g_sum
     logic [27:0] difference;
@@ -210,7 +232,7 @@ module timc_master #(
   // Masters
   // ===========================================================================
 
-  assign master_data = rst ? 24'd0 : (write ? write_data : result);
+  assign master_data = rst ? 24'd0 : (write ? write_data : corrected);
 
   for (genvar phase = 0; phase < 8; phase++) begin : g_phase
     for (genvar index = 0; index < TAPS; index++) begin : g_tap
