@@ -28,6 +28,8 @@ module timc_bridge (
 );
 
   logic        request_level;
+  logic        flush_level;
+  logic        flush_echo;
   logic        held_we;
   logic [9:0]  held_addr;
   logic [31:0] held_wdata;
@@ -47,10 +49,12 @@ module timc_bridge (
     .reg_rdata         (reg_rdata),
     .irq               (irq),
     .request_level     (request_level),
+    .flush_level       (flush_level),
     .held_we           (held_we),
     .held_addr         (held_addr),
     .held_wdata        (held_wdata),
     .acknowledge_level (acknowledge_level),
+    .flush_echo        (flush_echo),
     .response_data     (response_data),
     .irq_level         (irq_level)
   );
@@ -60,10 +64,12 @@ module timc_bridge (
     .rst               (rst),
     .scan_en           (scan_en),
     .request_level     (request_level),
+    .flush_level       (flush_level),
     .held_we           (held_we),
     .held_addr         (held_addr),
     .held_wdata        (held_wdata),
     .acknowledge_level (acknowledge_level),
+    .flush_echo        (flush_echo),
     .response_data     (response_data),
     .acc_req           (acc_req),
     .acc_we            (acc_we),

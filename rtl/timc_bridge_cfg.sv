@@ -17,19 +17,22 @@ module timc_bridge_cfg (
   output logic        irq,
 
   output logic        request_level,
+  output logic        flush_level,
   output logic        held_we,
   output logic [9:0]  held_addr,
   output logic [31:0] held_wdata,
   input  logic        acknowledge_level,
+  input  logic        flush_echo,
   input  logic [31:0] response_data,
   input  logic        irq_level
 );
 
-  typedef enum logic [1:0] {
-    IDLE        = 2'd0,
-    BUSY        = 2'd1,
-    ACKNOWLEDGE = 2'd2,
-    WAIT        = 2'd3
+  typedef enum logic [2:0] {
+    IDLE        = 3'd0,
+    BUSY        = 3'd1,
+    ACKNOWLEDGE = 3'd2,
+    WAIT        = 3'd3,
+    FLUSH       = 3'd4
   } state_t;
 
   state_t state;
@@ -39,12 +42,19 @@ module timc_bridge_cfg (
   // ---------------------------------------------------------------------------
 
   logic acknowledge_seen;
+  logic flush_seen;
   logic irq_seen;
 
   timc_sync u_acknowledge_sync (
     .clk (cfg_clk),
     .d   (acknowledge_level),
     .q   (acknowledge_seen)
+  );
+
+  timc_sync u_flush_sync (
+    .clk (cfg_clk),
+    .d   (flush_echo),
+    .q   (flush_seen)
   );
 
   timc_sync u_irq_sync (
@@ -63,12 +73,16 @@ module timc_bridge_cfg (
   assign accept  = (state == IDLE) & reg_req & ~acknowledge_seen & ~clk_rst_on_cfg & ~cfg_rst;
   assign respond = (state == BUSY) & acknowledge_seen & ~clk_rst_on_cfg & ~cfg_rst;
 
-  // Reset leaves the bridge waiting, because the clk side may still hold the
-  // acknowledge of a transfer that the reset cut off.
+  // A reset cuts the request level off while clk may be stopped or slow, so
+  // the clk side can still hold the request in its synchronizer or copy.
+  // The flush level then makes a round trip through the clk side, which
+  // returns it only once all of these are low, and the next request waits
+  // for it. Otherwise the clk side would take that request for the old one.
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
-      state         <= WAIT;
+      state         <= FLUSH;
       request_level <= 1'b0;
+      flush_level   <= 1'b1;
       reg_ack       <= 1'b0;
     end else begin
       reg_ack <= respond;
@@ -88,8 +102,14 @@ module timc_bridge_cfg (
         ACKNOWLEDGE: begin
           state <= WAIT;
         end
+        FLUSH: begin
+          if (flush_seen) begin
+            state       <= WAIT;
+            flush_level <= 1'b0;
+          end
+        end
         default: begin
-          if (~acknowledge_seen) begin
+          if (~acknowledge_seen & ~flush_seen) begin
             state <= IDLE;
           end
         end
@@ -101,7 +121,8 @@ module timc_bridge_cfg (
   // Held request fields
   // ---------------------------------------------------------------------------
 
-  // No reset: the sample clock side reads them only under the request level
+  // No reset: they load only at an accept, when the clk side holds no request,
+  // and the clk side copies them two clk edges after the request level rises
   logic held_clock;
 
   timc_clock_gate u_held_gate (

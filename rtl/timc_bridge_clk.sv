@@ -8,10 +8,12 @@ module timc_bridge_clk (
   input  logic        scan_en,
 
   input  logic        request_level,
+  input  logic        flush_level,
   input  logic        held_we,
   input  logic [9:0]  held_addr,
   input  logic [31:0] held_wdata,
   output logic        acknowledge_level,
+  output logic        flush_echo,
   output logic [31:0] response_data,
 
   output logic        acc_req,
@@ -90,6 +92,29 @@ module timc_bridge_clk (
     end else begin
       pending <= (pending | acc_req) & ~acc_ack;
       orphan  <= pending & ~acc_ack & (orphan | ~request_seen);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Flush after a cfg_rst
+  // ---------------------------------------------------------------------------
+
+  // The flush level has one stage more than the request level, so when it
+  // arrives the request level cut off with it has been seen low. It returns
+  // only while the request, the copy flag and the acknowledge are all low.
+  logic flush_synced;
+  logic flush_seen;
+
+  timc_sync u_flush_sync (
+    .clk (clk),
+    .d   (flush_level),
+    .q   (flush_synced)
+  );
+
+  always_ff @(posedge clk) begin
+    flush_seen <= flush_synced;
+    if (~request_seen & ~copied & ~acknowledge_level) begin
+      flush_echo <= flush_seen;
     end
   end
 

@@ -70,8 +70,8 @@ reason = "no register holds bits above 23, so writes ignore them and synthesis r
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_bridge.u_cfg_side.request_level", "u_bridge.u_clk_side.acknowledge_level", "u_regs.irq_level"]
-reason = "the bridge's request and acknowledge levels and the interrupt level each pass through a two-flop synchronizer"
+from   = ["u_bridge.u_cfg_side.request_level", "u_bridge.u_cfg_side.flush_level", "u_bridge.u_clk_side.acknowledge_level", "u_bridge.u_clk_side.flush_echo", "u_regs.irq_level"]
+reason = "the bridge's request, flush and acknowledge levels, the flush echo and the interrupt level each pass through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -90,7 +90,7 @@ reason = "cfg_rst_n is asserted asynchronously and released through the cfg_clk 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bridge.u_cfg_side.held_we", "u_bridge.u_cfg_side.held_addr", "u_bridge.u_cfg_side.held_wdata"]
-reason = "the request is held from before the request level toggles, and the sample-clock side copies it through a clock gate opened by the synchronized request level"
+reason = "the request is held from the edge at which the request level rises, which happens only after the sample-clock side has shown its request synchronizer, copy flag and acknowledge low, and that side copies it through a clock gate opened by the synchronized request level, two clk edges after it arrives"
 
 [[crossing]]
 scheme = "qualified"
