@@ -193,8 +193,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Ordered by instance name, because a handle's text holds its address
+set port_reg_names {}
+foreach inst $port_regs {
+  dict set port_reg_names [$inst getName] $inst
+}
 set clk_port_regs {}
-foreach inst [lsort -unique $port_regs] {
+foreach name [lsort [dict keys $port_reg_names]] {
+  set inst [dict get $port_reg_names $name]
   if {$inst in $registers} { lappend clk_port_regs $inst }
 }
 set port_regs $clk_port_regs
