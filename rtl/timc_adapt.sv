@@ -245,7 +245,7 @@ module timc_adapt #(
     .regressor     (operand_regressor),
     .tap           (correlate_tap),
     .clear         (accumulator_clear),
-    .update_select (subtract_mode),
+    .update_select (subtract_mode | add_mode),
     .update_phase  (sweep_phase),
     .update_tap    (sweep_tap),
     .selected      (accumulator_selected),
