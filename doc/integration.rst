@@ -317,7 +317,7 @@ itself. The resets
 synchronizers, so they carry no hold check and are bounded to 889 ps from the
 pin to the synchronizers inside the block. The scan ports carry no data in
 functional mode. In scan shift mode every port has 4.0 ns of the 10 ns period
-on its own clock.
+on its own clock, and ``scan_en`` has it on each clock that it reaches.
 
 9. Power
 --------
@@ -421,11 +421,12 @@ Reset          Clock      Minimum length        Clears
 =============  =========  ====================  =============================================
 
 After ``rst_n`` ends, the first vector accepted is the one sampled at the
-second ``clk`` edge at which ``rst_n`` is high, and ``ddc_valid`` follows it 6
+third ``clk`` edge at which ``rst_n`` is high, and ``ddc_valid`` follows it 6
 cycles later. The register port accepts no request while either reset is in
 effect inside the bridge, and its outcome for a request in flight at a reset
 is given in the timc interface specification, sections 5 and 6. ``clk`` may
-be stopped while ``cfg_clk`` runs, and register requests then wait for it.
+run at any period from 889 ps up, or be stopped, while ``cfg_clk`` runs, and
+register requests then wait for it.
 
 12. Scan
 --------
@@ -435,7 +436,10 @@ location, so their lengths and order change with each layout. Each clock
 gate's flops form one group of a chain, so a chain leaves a gate's subtree
 only between groups. No chain mixes clocks, so no lockup latch is needed. In scan shift mode ``scan_en`` is high, which opens
 every clock gate and holds the SRAMs' chip enable low, and both clocks run at
-100 MHz. The chains of run record-2.0 are listed below, with the output
+100 MHz. The scan shift SDC holds SE at 1 on the pins of the scan flops and
+not at the ``scan_en`` port, because an STA tool passes no clock edge through
+an ICG whose SE is held constant, and the flops behind the gates would then
+go untimed. The chains of run record-2.0 are listed below, with the output
 polarity that the scan shift simulation on its final netlist found.
 
 =====  =======  ======  ===============

@@ -57,8 +57,8 @@ cycles, and ``ddc_valid`` follows ``adc_valid`` exactly 6 cycles later. While
 ``ddc_valid`` is low, ``ddc_data`` holds the last corrected vector.
 
 ``adc_valid`` is ignored from the third edge at which ``rst_n`` is sampled low
-until the second edge at which it is sampled high again. The first vector
-accepted after the reset is the one sampled at that second edge. ``ddc_valid``
+through the second edge at which it is sampled high again. The first vector
+accepted after the reset is the one sampled at the third such edge. ``ddc_valid``
 is low from the third edge after ``rst_n`` is sampled low, and ``ddc_data``
 holds its value through the reset.
 
@@ -99,8 +99,8 @@ later                 the ``clk`` side sees the request fall and drops the
                       ``cfg_clk`` edge that sees it low
 ====================  ==============================================================
 
-With a register access, C_A is C0 + 3 or C0 + 4, and the bridge is idle again
-at about C_A + 3. A request that arrives while the bridge is not idle waits,
+With a register access at the rated clocks, C_A is C0 + 3 or C0 + 4, and a
+request that waits is accepted at C_A + 4. A request that arrives while the bridge is not idle waits,
 held by the requester, until the bridge accepts it. Requests are performed in
 the order in which they are accepted, and each exactly once.
 
@@ -132,8 +132,9 @@ Address         Name            Access  Content
 0x004           STATUS          RO/W1C  see below
 0x005           IRQ_MASK        RW      [11:8] interrupt enable of STATUS[11:8]
 0x006           GENERATION      RO      [7:0] active tap generation
-0x007           ADAPT_CYCLES    RO      [15:0] block time of the last update, in clk cycles,
-                                        stopping at 65,535
+0x007           ADAPT_CYCLES    RO      [15:0] clk cycles from the edge at which the DDC
+                                        samples the snapshot's first vector to the edge
+                                        of its update's shadow load, stopping at 65,535
 0x008           COMMAND         WO      [0] COMMIT: shadow load from the masters, arm swap
 0x009           BUF_ADDR        RW      [9:8] buffer (0 u_snap0, 1 u_snap1, 2 u_error,
                                         3 u_regressor), [7:0] word
@@ -175,8 +176,30 @@ at which GENERATION increments, while its tag and data stay. The full bit
 also clears when a capture into the bank begins and when the engine releases
 the bank after its update.
 
+The bookkeeping changes at the ``clk`` edges listed below, where D and F are
+the edges at which the DDC samples a capture's first and last vector.
+
+====================================================  ==========================================
+Change                                                Edge
+====================================================  ==========================================
+filling set, tag written                              D
+filling cleared, full set                             F
+read bit set (the engine's take, while it waits for   F + 1
+a bank)
+``ENGINE_BUSY`` set                                   one edge after the CTRL write that sets
+                                                      ``ADAPT_EN``
+start step's shadow load                              8 x TAPS + 5 edges after that write
+update's shadow load, which clears full and read      ADAPT_CYCLES - 256 cycles after the take
+SWAP_DONE set                                         the swap edge, with GENERATION
+CAPTURE_ABORT set                                     one edge after the DDC samples
+                                                      ``ddc_valid`` low inside a capture
+WRITE_REFUSED set                                     the edge at which the refused write would
+                                                      act
+====================================================  ==========================================
+
 ``irq`` is high while any STATUS bit in [11:8] is set whose IRQ_MASK bit is
-set. It follows the status by three ``cfg_clk`` edges.
+set. It changes at the third ``cfg_clk`` edge after the ``clk`` edge that
+follows a change of the masked status.
 
 3.3 Master writes and commits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -195,13 +218,21 @@ one cycle and arms the swap, which fires at the end of the block in progress
 A read of BUF_DATAi reads the word at BUF_ADDR from the selected SRAM and
 returns one 32-bit lane pair of it. The read waits for a cycle in which
 neither the capture unit nor the engine uses that SRAM. The wait is at most
-256 cycles during a capture and a few cycles otherwise.
+256 cycles during a capture, and 512 when a capture made stale by a swap is
+followed at once by the next capture into the same bank. Outside captures the
+engine uses one SRAM on at most two consecutive cycles (the last error write
+of pass 0 and the first error read of pass 1), so the read reaches its SRAM
+cycle at most 3 cycles after its request.
+
+``u_error`` and ``u_regressor`` hold e[n] and r[n] in lane n mod 8 of word
+n / 8, as a snapshot holds y[n].
 
 4. Interrupt
 ------------
 
-``irq`` is a ``cfg_clk`` register. It is low during ``cfg_rst_n`` and while the
-masked status is clear.
+``irq`` is a ``cfg_clk`` register. It is low from the third ``cfg_clk`` edge
+at which ``cfg_rst_n`` is sampled low until the synchronized reset releases
+(section 6), and while the masked status is clear.
 
 5. Collisions and ordering
 --------------------------
@@ -225,6 +256,8 @@ swap requested during a shadow load                 not possible to tear: the lo
                                                     swap takes the bank as it was before that cycle
 MASTER read while the engine updates it             returns the value before or after the update; the order
                                                     is free
+STEP write while the engine updates the masters     the update uses STEP as it stood when its subtract sweep
+                                                    began, and the new value applies from the next update
 ACC_LO and ACC_HI read while the engine is in its   may come from different sums; read accumulators only while
 passes                                              ENGINE_BUSY is clear or the engine waits for a swap
 BUF_DATA read of a word that the capture unit or    returns the word before or after the write; the order is
@@ -253,14 +286,17 @@ STATUS write of 1 in the cycle a sticky bit is set  the bit stays set
 register request during ``rst_n``                   not performed during the reset; performed once after it,
                                                     with reg_ack only after the bridge sees the reset end
 request in flight when ``rst_n`` asserts            performed exactly once, before or after the reset; its
-                                                    reg_ack comes after the bridge sees the reset end, with
-                                                    the read data of the access as performed
+                                                    reg_ack comes within two ``cfg_clk`` edges after
+                                                    ``rst_n`` falls, for an access performed before the
+                                                    reset, or else after the bridge sees the reset end,
+                                                    with the read data of the access as performed
 request in flight when ``cfg_rst_n`` asserts        performed once or not at all, with the captured address
                                                     and data only; no reg_ack
 request in flight when both resets assert           performed once or not at all; no reg_ack
 first request after ``cfg_rst_n`` ends              accepted at the first edge at which the bridge is idle
-                                                    (after the synchronized reset releases and the clk side's
-                                                    acknowledge is low), and performed normally
+                                                    (after the synchronized reset releases and the flush
+                                                    level has come back from the ``clk`` side and fallen
+                                                    again, section 6), and performed normally
 first request after ``rst_n`` ends                  performed on the freshly reset registers
 ==================================================  ==========================================================
 

@@ -157,7 +157,10 @@ was multiplied by the taps of that generation, because a swap takes effect only
 between blocks. A cycle without valid inside the capture aborts it, frees the
 bank and sets ``CAPTURE_ABORT``. The unit then waits for the next block-start
 flag. Clearing ``ADAPT_EN`` abandons a capture in progress and frees its bank
-without a flag. Setting ``FREEZE`` lets a capture in progress complete and
+without a flag. The start uses ``ADAPT_EN`` and ``FREEZE`` as they stand after
+the ``clk`` edge before the one at which the DDC samples the block's first
+vector. Clearing ``ADAPT_EN`` at ``clk`` edge W abandons the capture from the
+vector that the DDC samples at W + 1. Setting ``FREEZE`` lets a capture in progress complete and
 starts no other, so both banks can be read back unchanged.
 
 A full bank is stale when its tag is no longer the current generation, which
@@ -319,8 +322,10 @@ update      master update and mean correction, then a shadow load
 After the update's shadow load the engine releases ``u_snap0``, which clears
 its full bit, and returns to wait swap. Clearing ``ADAPT_EN`` takes the
 engine from wait swap or wait bank to idle at once, and from the passes or
-update to idle after the update's shadow load. ``ENGINE_BUSY`` is set in every
-state but idle.
+update to idle after the update's shadow load. ``ADAPT_EN`` as it stands at the
+update's shadow load decides. If it has been set again by then, the engine
+returns to wait swap with the same reference sums and without a start step.
+``ENGINE_BUSY`` is set in every state but idle.
 
 The block time is counted from the first capture write of the block's snapshot
 to the cycle in which its update arms the swap, and the engine reports the last
@@ -340,7 +345,9 @@ The address, write flag and data are captured when the request is accepted and
 held until it completes, so the ``clk`` side samples them only while the
 synchronized request is high (a qualified crossing). The ``clk`` side's
 handshake state and read data are cleared by the request falling, not by the
-``clk`` reset, so a reset cannot cut a transfer in half.
+``clk`` reset, so a reset cannot cut a transfer in half. After ``cfg_rst_n`` a
+flush level makes one round trip through the ``clk`` side before the next
+request (section 5).
 
 ``irq`` is a ``cfg_clk`` register fed by a two-flop synchronizer from the
 masked status in the ``clk`` domain. The ``clk`` reset is synchronized into
@@ -356,6 +363,8 @@ request level               cfg_clk    clk        two-flop synchronizer
 held write flag, address,   cfg_clk    clk        qualified by the synchronized request
 write data
 acknowledge level           clk        cfg_clk    two-flop synchronizer
+flush level                 cfg_clk    clk        two-flop synchronizer and one more flop
+flush echo                  clk        cfg_clk    two-flop synchronizer
 held read data              clk        cfg_clk    qualified by the synchronized acknowledge
 interrupt level             clk        cfg_clk    two-flop synchronizer
 rst_n                       port       clk        reset synchronizer
@@ -382,13 +391,18 @@ accepts no request and gives no ``reg_ack``. A request in flight is performed
 exactly once, either before the reset or after it ends.
 
 ``cfg_rst_n`` alone clears the bridge's ``cfg_clk`` side and ``irq``. A request
-in flight is performed once or not at all, and it gets no ``reg_ack``. After
-the reset the bridge waits for the ``clk`` side's acknowledge to fall before
-it accepts a new request. While ``clk`` runs at its rated period the
-acknowledge has fallen before the minimum reset ends, so the wait matters
-only when ``clk`` is stopped or slower than 4 ns. ``clk`` may be stopped
-while ``cfg_clk`` runs. Register requests then wait for it, and a request in
-flight completes once it restarts.
+in flight is performed once or not at all, and it gets no ``reg_ack``. The
+reset drops the request level and raises a flush level, which the ``clk``
+side returns only while its request synchronizer, copy flag and acknowledge
+are all low. The flush level crosses through one flop more than the request
+level, so when it returns the ``clk`` side has seen the request fall. The
+bridge accepts a new request once the returned level has risen and fallen
+again and the acknowledge is low, so the ``clk`` side never takes that request
+for the one cut off. With ``clk`` at its rated period the round trip adds
+three ``cfg_clk`` cycles to the wait after the synchronized reset releases.
+``clk`` may run at any period from 889 ps up, or be stopped, while
+``cfg_clk`` runs. Register requests then wait for it, and a request in flight
+completes once it restarts.
 
 The minimum lengths are listed below.
 
