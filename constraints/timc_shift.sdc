@@ -38,8 +38,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Mode
 # ==============================================================================
 
-# Shift mode holds the scan enable high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the SE pin of every scan flop at 1. The clock gates' own
+# SE pins are left to the scan_en port, because OpenSTA passes no clock edge
+# through an ICG whose SE is held constant, and the registers behind the
+# gates would then go untimed.
+set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "name == SE"]
+set_case_analysis 1 $scan_enables
 
 # ==============================================================================
 # Port environment
@@ -75,6 +79,22 @@ set_input_delay  {*}$config_arrival -max 4000 $config_ports_in
 set_input_delay  {*}$config_arrival -min 0    $config_ports_in
 set_output_delay {*}$config_arrival -max 4000 $config_ports_out
 set_output_delay {*}$config_arrival -min 0    $config_ports_out
+
+# ==============================================================================
+# scan_en: clock gates and SRAM enables
+# ==============================================================================
+
+# scan_en is static through a shift. It still reaches the clock gates' SE pins
+# and the SRAM enables, so it is timed from both clocks.
+set_input_delay {*}$sample_arrival -max 4000 [get_ports scan_en]
+set_input_delay {*}$sample_arrival -min 0    [get_ports scan_en]
+set_input_delay {*}$config_arrival -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$config_arrival -min 0    -add_delay [get_ports scan_en]
+
+# Each endpoint of scan_en is timed from its own clock only, because the
+# enable does not change during a shift.
+set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
 
 # ==============================================================================
 # Asynchronous resets

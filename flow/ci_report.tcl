@@ -45,16 +45,6 @@ foreach query $unmatched {
 # to it is reported with a slack.
 estimate_parasitics -placement
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
-# shift mode every gated register would read as unclocked. scan_en is freed
-# for this check and clocked by both clocks, so that its own SE pins count as
-# constrained. Both can only add paths, never hide an endpoint.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay 0 -clock clk [get_ports scan_en]
-  set_input_delay 0 -clock cfg_clk -add_delay [get_ports scan_en]
-}
-
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set listing [sta::redirect_string_end]

@@ -8,13 +8,6 @@ source $::env(TIMC_ROOT)/flow/setup.tcl
 set mode $::env(TIMC_MODE)
 read_sdc $root/constraints/timc_$mode.sdc
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# would leave the gated registers untimed in shift mode. With scan_en free,
-# shift mode also times the functional paths at its own period.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
