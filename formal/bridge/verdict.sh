@@ -49,7 +49,7 @@ done
 
 # A rewrite that is not proved means the pair itself is in doubt
 if [[ $rewrite != PASS ]]; then
-  echo "PROOF FAIL bridge: the equivalent rewrite of timc_bridge_clk.sv line 92 was not proved ($rewrite)"
+  echo "PROOF FAIL bridge: the equivalent rewrite of timc_bridge_clk.sv line 94 was not proved ($rewrite)"
   exit 1
 fi
 
@@ -61,7 +61,7 @@ fi
 
 if [[ $hold == FAIL && -n $hold_failure && $port == FAIL && -n $port_failure ]]; then
   echo "PROOF FAIL bridge: mutant 95 is not equivalent ($port_failure at rated clocks," \
-       "$hold_failure with every output compared), rewrite of line 92 proved in $(seconds_of orphan_rewrite) s"
+       "$hold_failure with every output compared), rewrite of line 94 proved in $(seconds_of orphan_rewrite) s"
   exit 1
 fi
 
