@@ -12,7 +12,8 @@ specification and RTL added L1 to L7, and the closure of the routed block
 added C1 to C8. The rule change of release 1.1, a functional ECO on the
 released layout that frees stale snapshot banks, added E1 to E3, and the plan
 of release 2.0, a full build for lower standard-cell power, added P1 to P4.
-Every finding
+Three faults of release 2.1, repaired in the new layout of release 3.0, added
+F1 to F3. Every finding
 that held is listed below with the test or run that covers it, and a finding
 that is still open says so. Bench runs are named by their plusargs
 (``test=...``), and flow runs by their stage.
@@ -293,7 +294,8 @@ that is still open says so. Bench runs are named by their plusargs
        ``clk`` is stopped or slower than 4 ns.
      - medium
      - The specification allows ``clk`` to stop while ``cfg_clk`` runs and
-       states when the wait acts.
+       states when the wait acts. The wait on the acknowledge alone was not
+       enough (F2).
      - test=rare: ``clk`` stopped with the acknowledge high, ``cfg_rst_n``
        pulsed, then a write and its read-back
    * - C6
@@ -422,3 +424,41 @@ that is still open says so. Bench runs are named by their plusargs
        an estimate of its typical-only view, and the integration notes name
        the gate as a measure for a derivative with a characterized SRAM.
      - none in this release; the integration notes, section 9
+   * - F1
+     - The master update wrote each master twice, m' in the subtract sweep
+       and m'' in the add sweep 8 x TAPS + 3 cycles later, so a MASTER read
+       between the sweeps returned m', which is neither the value before nor
+       the value after the update.
+     - high
+     - The subtract sweep only sums m'. The add sweep forms m' again from
+       the unchanged master and accumulator and writes m'', and ``STEP`` is
+       held through the update so that both sweeps use one value.
+     - test=engine: MASTER reads across three updates, each judged against
+       the model's value before and after, and a ``STEP`` write inside the
+       second update's subtract sweep
+   * - F2
+     - A request cut by ``cfg_rst_n`` while ``clk`` was stopped or slow
+       stayed in the ``clk`` side's synchronizer or copy, and the low
+       acknowledge let the bridge accept the next request at once. The
+       ``clk`` side took the raised level for the old request and answered
+       the new one with it, so a write was lost or a read returned another
+       register's data.
+     - high
+     - The reset sends a flush level through the ``clk`` side, one flop
+       longer than the request's synchronizer, and the ``clk`` side returns
+       it only while its request synchronizer, copy flag and acknowledge are
+       low. The bridge accepts again once it has come back and fallen.
+     - test=resets: a MASTER read or write cut with ``clk`` stopped 1 to 6
+       edges after C0 and with ``clk`` at 5, 9 and 16 ns, then a write and a
+       read that must be performed with their own data
+   * - F3
+     - The shift SDC held ``scan_en`` at 1 at the port. OpenSTA passes no
+       clock edge through an ICG whose SE is constant, so the 5,876 flops
+       behind clock gates were untimed in shift mode, and the CI check freed
+       ``scan_en`` to hide it.
+     - medium
+     - The shift SDC holds SE at 1 on the scan flops' pins and times
+       ``scan_en`` from each clock. The CI check reads the mode as signed
+       off.
+     - ``make ci-report`` (8,416 unconstrained endpoints with the old SDC,
+       none with the new) and sign-off's shift mode on the routed block
