@@ -523,3 +523,144 @@
       end
     end
   endtask
+
+  // ===========================================================================
+  // Masters read during an update
+  // ===========================================================================
+
+  // Length of the update, from the start of its subtract sweep to the cycle
+  // that arms the swap. It holds two sweeps over the masters with their
+  // pipeline fill, the correction step and the shadow load.
+  static function automatic int update_length();
+    return 2 * (8 * taps + 3) + 2;
+  endfunction
+
+  // clk edges from queueing a transfer on an idle port to the first clk edge
+  // after its C0, on average
+  static function automatic int accept_lead();
+    return int'(real'(cfg_half_units) / real'(clk_half_units)) + 1;
+  endfunction
+
+  static function automatic int master_count();
+    return PHASES * taps;
+  endfunction
+
+  static function automatic int master_address(int n);
+    return ADDR_MASTER + tap_index(n / taps, n % taps);
+  endfunction
+
+  // A MASTER read must return the master before or after the update
+  static function automatic void judge_master_read(input int address, input int value, input tap_set_t old_masters,
+                                                   input update_context result, input string where,
+                                                   input string what, inout int saw_before, inout int saw_after);
+    int p;
+    int k;
+    p = (address - ADDR_MASTER) / 4;
+    k = (address - ADDR_MASTER) % 4;
+    if (value != old_masters[p][k] && value != result.masters_after[p][k]) begin
+      fail($sformatf("%s: MASTER[%0d] read %h, %s, neither %h from before the update nor %h after it", what,
+                     address - ADDR_MASTER, value, where, old_masters[p][k], result.masters_after[p][k]));
+    end else if (old_masters[p][k] != result.masters_after[p][k]) begin
+      if (value == old_masters[p][k]) begin
+        saw_before++;
+      end else begin
+        saw_after++;
+      end
+    end
+  endfunction
+
+  // Single reads raised on an idle port, so that each is accepted at the
+  // next cfg_clk edge C0 and samples at the third clk edge after it. They
+  // are 40 clk edges apart, from well before the update to well after it,
+  // with one read at `offset` edges into the update. Inside the update each
+  // read takes the master whose place in the index order matches its place
+  // in the update, which meets a master between the two sweeps of an engine
+  // that writes it twice.
+  static task automatic read_masters_across_update(input update_context result, input tap_set_t old_masters,
+                                                   input int arm_edge, input int offset, input string what);
+    transfer item;
+    int      start_edge;
+    int      target_edge;
+    int      sample_edge;
+    int      position;
+    int      n;
+    int      inside_count;
+    int      saw_before;
+    int      saw_after;
+
+    start_edge   = arm_edge - update_length();
+    inside_count = 0;
+    saw_before   = 0;
+    saw_after    = 0;
+    for (int i = -5; i <= 6; i++) begin
+      target_edge = start_edge + offset + 40 * i;
+      position    = target_edge - start_edge;
+      if (position >= 0 && position < update_length()) begin
+        n = position * master_count() / update_length();
+      end else begin
+        n = stimulus_random.range(0, master_count() - 1);
+      end
+      wait_until_edge(target_edge - 2 - accept_lead());
+      port_transfer(0, master_address(n), 0, 0, item);
+      if (item.ack_cfg_edge - item.raise_cfg_edge > 5) begin
+        fatal($sformatf("%s: a read raised on an idle port was acknowledged %0d cfg_clk edges later", what,
+                        item.ack_cfg_edge - item.raise_cfg_edge));
+      end
+      sample_edge = cfg_index(item.raise_cfg_edge + 1) + 3;
+      if (sample_edge > start_edge && sample_edge <= arm_edge) begin
+        inside_count++;
+      end
+      judge_master_read(master_address(n), item.rdata, old_masters, result,
+                        $sformatf("sampled at clk edge %0d, %0d edges into an update that arms its swap at edge %0d",
+                                  sample_edge, sample_edge - start_edge, arm_edge),
+                        what, saw_before, saw_after);
+    end
+    note($sformatf("%s: %0d reads sampled inside the update, %0d saw a master before it and %0d after it", what,
+                   inside_count, saw_before, saw_after));
+    if (inside_count == 0 || saw_before == 0 || saw_after == 0) begin
+      fail($sformatf("%s: the reads did not reach across the update (%0d inside, %0d before, %0d after)", what,
+                     inside_count, saw_before, saw_after));
+    end
+  endtask
+
+  // A STEP write that acts in the middle of the subtract sweep, then every
+  // master read back to back from the highest index. The update in progress
+  // must keep the old STEP.
+  static task automatic step_write_in_update(input update_context result, input tap_set_t old_masters,
+                                             input int arm_edge, input int new_step, input string what);
+    transfer item;
+    transfer items [$];
+    int      target_edge;
+    int      act_edge;
+    int      saw_before;
+    int      saw_after;
+
+    target_edge = arm_edge - update_length() + (8 * taps + 3) / 2;
+    wait_until_edge(target_edge - 3 - accept_lead());
+    port_transfer(1, ADDR_STEP, new_step, 0, item);
+    act_edge = cfg_index(item.raise_cfg_edge + 1) + 4;
+    if (act_edge <= arm_edge - update_length() || act_edge >= arm_edge - 2) begin
+      fatal($sformatf("%s: the STEP write acted at clk edge %0d, outside the update at %0d to %0d", what, act_edge,
+                      arm_edge - update_length(), arm_edge));
+    end
+    note($sformatf("%s: STEP %0d written at clk edge %0d, %0d edges into the update", what, new_step, act_edge,
+                   act_edge - (arm_edge - update_length())));
+
+    // A request held back to back is accepted three or four cfg_clk edges
+    // before its reg_ack, so only a range of sample edges is known
+    for (int n = master_count() - 1; n >= 0; n--) begin
+      items.push_back(make_transfer(0, master_address(n), 0));
+    end
+    port_run(items);
+    saw_before = 0;
+    saw_after  = 0;
+    foreach (items[i]) begin
+      judge_master_read(items[i].address, items[i].rdata, old_masters, result,
+                        $sformatf("sampled %0d to %0d clk edges before the update armed its swap",
+                                  arm_edge - cfg_index(items[i].ack_cfg_edge - 3) - 3,
+                                  arm_edge - cfg_index(items[i].ack_cfg_edge - 4) - 3),
+                        what, saw_before, saw_after);
+    end
+    note($sformatf("%s: %0d reads saw a master before the update and %0d after it", what, saw_before, saw_after));
+    reg_expect(ADDR_STEP, new_step, {what, ", STEP"});
+  endtask

@@ -929,8 +929,10 @@
 
   static task automatic test_engine();
     tap_set_t      masters;
+    tap_set_t      old_masters;
     update_context result;
     longint        largest;
+    int            arm_edge;
 
     stream_mode = STREAM_ON;
     signal_one_tone(7000.0, 0.1);
@@ -989,6 +991,45 @@
     note($sformatf("full-scale block: largest accumulator %0d, masters of phase 0 %0d %0d %0d",
                    largest_accumulator(result), expected_masters[0][0], expected_masters[0][1],
                    expected_masters[0][2]));
+
+    // Masters read while the engine updates them. An update arms its swap
+    // ADAPT_CYCLES after the first vector of its block reaches the DDC, to
+    // within a few edges, and the updates above have measured ADAPT_CYCLES.
+    if (first_adapt_cycles == 0) begin
+      fatal("no update has measured the block time");
+    end
+    signal_kind  = SIGNAL_RANDOM;
+    random_limit = 8192;
+    random_masters(1 << 20, masters);
+    write_masters(masters);
+    wait_clk(300);
+    adapt_start(14, CTRL_ADAPT_EN);
+    for (int round = 0; round < 3; round++) begin
+      update_begin(2, 0, result);
+      old_masters = expected_masters;
+      arm_edge    = result.block.first_slot + first_adapt_cycles;
+
+      // The reads run on past the engine's next take, so ADAPT_EN is
+      // cleared during the last passes to keep the accumulators for the check
+      if (round == 2) begin
+        reg_write(ADDR_CTRL, 0);
+      end
+
+      if (round == 1) begin
+        step_write_in_update(result, old_masters, arm_edge, 11, "STEP written during an update");
+      end else begin
+        read_masters_across_update(result, old_masters, arm_edge, (round == 0) ? 10 : 28,
+                                   $sformatf("masters read across update %0d", round));
+      end
+      update_end(result, -1, (round == 2) ? 8 : 0, 0, 0);
+
+      // The write applies from the next update
+      if (round == 1) begin
+        expected_step = 11;
+      end
+    end
+    adapt_stop();
+    check_mean("after the updates read across");
     wait_clk(600);
     finish_run();
   endtask
@@ -1033,7 +1074,7 @@
         test_resets();
       end
       "engine": begin
-        watchdog_ns = 80000.0;
+        watchdog_ns = 130000.0;
         test_engine();
       end
       "rare": begin
