@@ -202,9 +202,10 @@ module timc_tb;
   // Clocks and edge counts
   // ===========================================================================
 
-  // Edge k of clk is at (2k - 1) half periods until a test stops clk. cfg_clk
-  // edges sit one precision step off the 0.5 ps grid of clk edges, so the two
-  // never coincide. A stopped clk is held low and restarts on the same grid.
+  // Edge k of clk is at (2k - 1) half periods until a test stops clk or
+  // changes its period. cfg_clk edges sit one precision step off the 0.5 ps
+  // grid of clk edges, so the two never coincide. A stopped clk is held low,
+  // and a stopped or slowed clk stays on the same grid.
   bit clk_stopped = 0;
 
   initial begin

@@ -20,6 +20,11 @@
     end
   endtask
 
+  // A new clk period applies from the next half cycle, on the same grid
+  static function automatic void set_clk_period(real period);
+    clk_half_units = (longint'(period * 1.0e4 + 0.5) / 10) * 5;
+  endfunction
+
   static task automatic checker_drain();
     int target;
     target = clk_edges - 2;

@@ -381,8 +381,159 @@
     check_all_reset(-1, {what, ", then rst_n"});
   endtask
 
+  // ===========================================================================
+  // Transfers cut while clk is stopped or slow
+  // ===========================================================================
+
+  static int cut_writes_performed;
+  static int cut_writes_lost;
+
+  static function automatic int master_value(int n);
+    return expected_masters[n / taps][n % taps];
+  endfunction
+
+  static function automatic string master_name(int n);
+    return $sformatf("MASTER[%0d]", master_address(n) - ADDR_MASTER);
+  endfunction
+
+  static function automatic int fresh_master_value(int n);
+    int value;
+    value = master_value(n);
+    while (value == master_value(n)) begin
+      value = stimulus_random.range(-(1 << 23), (1 << 23) - 1);
+    end
+    return value;
+  endfunction
+
+  // cfg_rst_n cuts off a MASTER access accepted at cfg_clk edge C0. With
+  // `stop_edges` above 0, clk stops after that many edges following C0 and
+  // restarts once the first request after the reset has waited ten cfg_clk
+  // cycles. Otherwise clk runs at `period` and the reset follows C0 by
+  // `offset` cycles. A write and a read of two other masters follow the
+  // reset, and each must be performed with its own fields and answered with
+  // its own data.
+  static task automatic cut_trial(input bit write, input int stop_edges, input real period, input int offset);
+    transfer item;
+    transfer follow_write;
+    transfer follow_read;
+    int      cut_index;
+    int      write_index;
+    int      read_index;
+    int      cut_value;
+    int      old_value;
+    int      write_value;
+    int      value;
+    int      first_edge;
+    int      stop_edge;
+    string   access;
+    string   what;
+
+    cut_index   = stimulus_random.range(0, master_count() - 1);
+    write_index = (cut_index + stimulus_random.range(1, master_count() - 1)) % master_count();
+    read_index  = cut_index;
+    while (read_index == cut_index || read_index == write_index) begin
+      read_index = stimulus_random.range(0, master_count() - 1);
+    end
+    old_value   = master_value(cut_index);
+    cut_value   = fresh_master_value(cut_index);
+    write_value = fresh_master_value(write_index);
+    access      = "read";
+    if (write) begin
+      access = "write";
+    end
+    if (stop_edges > 0) begin
+      what = $sformatf("cfg_rst_n after the %s of %s, clk stopped %0d edges after C0", access,
+                       master_name(cut_index), stop_edges);
+    end else begin
+      what = $sformatf("cfg_rst_n %0d cfg_clk cycles after the %s of %s, clk at %0.1f ns", offset, access,
+                       master_name(cut_index), period);
+      set_clk_period(period);
+    end
+
+    // The bridge idle again after the last transfer at this clk period
+    wait_clk(8);
+    wait_cfg(4);
+
+    // The request, accepted at the cfg_clk edge after it is raised, and the
+    // reset that cuts it off. A reset set up at C0 acts at C0 + 3, the first
+    // edge at which reg_ack could rise.
+    item = make_transfer(write, master_address(cut_index), cut_value);
+    port_queue.push_back(item);
+    wait (item.raised);
+    @(posedge cfg_clk);
+    first_edge = clk_edges + 1;
+    if (stop_edges > 0) begin
+      cfg_rst_pulse_left = CFG_RST_N_CYCLES;
+      while (clk_edges < first_edge + stop_edges - 1) begin
+        @(negedge clk);
+      end
+      clk_stopped = 1;
+      stop_edge   = clk_edges;
+    end else begin
+      repeat (offset) @(posedge cfg_clk);
+      cfg_rst_pulse_left = CFG_RST_N_CYCLES;
+    end
+
+    // A write in the first cycle after the reset, then a read
+    follow_write     = make_transfer(1, master_address(write_index), write_value);
+    follow_read      = make_transfer(0, master_address(read_index), 0);
+    release_transfer = follow_write;
+    while (!follow_write.raised) begin
+      @(negedge cfg_clk);
+    end
+    port_queue.push_back(follow_read);
+    if (stop_edges > 0) begin
+      wait_cfg(10);
+      if (clk_edges != stop_edge) begin
+        fatal($sformatf("%s: clk ran on to edge %0d", what, clk_edges));
+      end
+      if (follow_write.done) begin
+        fail($sformatf("%s: the write after the reset was acknowledged while clk was stopped", what));
+      end
+      clk_stopped = 0;
+    end
+    while (!follow_read.done) begin
+      @(negedge cfg_clk);
+    end
+    set_clk_period(period_ns);
+    if (!item.aborted) begin
+      fatal($sformatf("%s: the request was acknowledged before the reset", what));
+    end
+
+    // The requests after the reset
+    if (follow_write.aborted || follow_read.aborted) begin
+      fail($sformatf("%s: a request after the reset was dropped", what));
+    end
+    if (follow_read.rdata != master_value(read_index)) begin
+      fail($sformatf("%s: %s read %h after the reset, expected %h", what, master_name(read_index),
+                     follow_read.rdata, master_value(read_index)));
+    end
+    reg_read(master_address(write_index), value);
+    if (value != write_value) begin
+      fail($sformatf("%s: %s reads %h after the write of %h that followed the reset", what,
+                     master_name(write_index), value, write_value));
+    end
+    expected_masters[write_index / taps][write_index % taps] = value;
+
+    // The cut write, once or not at all, and no other master changed
+    if (write) begin
+      reg_read(master_address(cut_index), value);
+      if (value == cut_value) begin
+        cut_writes_performed++;
+      end else if (value == old_value) begin
+        cut_writes_lost++;
+      end else begin
+        fail($sformatf("%s: %s reads %h, neither %h written by the cut request nor %h from before", what,
+                       master_name(cut_index), value, cut_value, old_value));
+      end
+      expected_masters[cut_index / taps][cut_index % taps] = value;
+    end
+    check_masters(what);
+  endtask
+
   static task automatic test_resets();
-    int trial;
+    int  trial;
+    real slow_periods [3];
     signal_kind  = SIGNAL_RANDOM;
     random_limit = 8192;
     stream_mode  = STREAM_ON;
@@ -417,6 +568,24 @@
     if (outcome_after[RESET_CLK] == 0 || outcome_before[RESET_CLK] == 0) begin
       fail("the rst_n sweep did not meet transfers both before and after their access");
     end
+
+    // cfg_rst_n cuts a MASTER access while clk is stopped, then while it is slow
+    cut_writes_performed = 0;
+    cut_writes_lost      = 0;
+    for (int stop_edges = 1; stop_edges <= 6; stop_edges++) begin
+      for (int write = 0; write < 2; write++) begin
+        cut_trial(write, stop_edges, period_ns, 0);
+      end
+    end
+    slow_periods = '{5.0, 9.0, 16.0};
+    foreach (slow_periods[i]) begin
+      for (int offset = 0; offset <= 3; offset++) begin
+        for (int write = 0; write < 2; write++) begin
+          cut_trial(write, 0, slow_periods[i], offset);
+        end
+      end
+    end
+    note($sformatf("cut MASTER writes: %0d performed, %0d not performed", cut_writes_performed, cut_writes_lost));
     wait_clk(200);
     finish_run();
   endtask
