@@ -148,3 +148,15 @@ fails = "bench:run/test=rare,seed=6"
 [[fault]]
 patch = "tests/faults/swap_misplaced.patch"
 fails = "bench:run/test=rare,seed=6"
+
+# A master written by the subtract sweep and again by the add sweep holds m'
+# between them, and run engine must read it there
+[[fault]]
+patch = "tests/faults/master_written_twice.patch"
+fails = "bench:run/test=engine,seed=4"
+
+# Without the flush after cfg_rst, a request cut while clk is stopped can
+# answer the first request after the reset
+[[fault]]
+patch = "tests/faults/bridge_no_flush.patch"
+fails = "bench:run/test=resets,seed=1"
