@@ -24,7 +24,7 @@ regressor buffers, the accumulators, the masters and the shadow taps.
 The runs are listed below, with the review findings that each covers. The
 bench at commit 0ed11de passed ``signoff run signoff/timc.toml --only
 design,bench``, with 16 of 16 bench items. The run times are given in
-sections 5 and 5.1.
+sections 5 to 5.2.
 
 ==============  ==============================================================  ===============
 Run             Content                                                         Findings
@@ -41,12 +41,20 @@ taps            commits while armed and at a swap edge, refused writes,         
 adapt           calibrated taps kept and refined, falling band-edge error       R2, R3, R4,
                 over blocks, the bank that the engine did not take              S2
 engine          matched in-band tone, band-edge noise with the mean held, a     R1, S1, R9
-                full-scale block at fs/2
+                full-scale block at fs/2, ``MASTER`` reads placed across
+                three updates of random masters with random full-scale
+                samples and each judged against the model's master before
+                and after its update, and a ``STEP`` write in the middle of
+                an update, which must apply from the next update
 regs            reset values, read and write, W1C, irq, back-to-back requests,
                 unlisted addresses, buffer reads during capture and passes
 resets (3)      each reset alone and both together at their minimum lengths,    R6, R7, L1
                 in each cycle of a transfer, mid-traffic, from random starts,
-                an access right after each reset, a cut-off buffer read
+                an access right after each reset, a cut-off buffer read, a
+                ``MASTER`` read or write cut off by ``cfg_rst_n`` with
+                ``clk`` stopped 1 to 6 edges after C0 or running at 5, 9 or
+                16 ns, after which a write and a read of two other masters
+                must be performed and answered with their own data
 rare            a stale ``u_snap1`` at the generation wrap, after which the
                 engine must take a fresh block in ``u_snap0``, ``u_snap1``
                 kept under ``FREEZE``, ``u_snap0`` kept stale across swaps in
@@ -162,14 +170,13 @@ began, and in release 2.0 the engine reads ``u_snap0`` only (section 6.4).
 What the stale-bank parts of run rare leave out is listed at the end of
 section 5.
 
-The bridge's wait after a configuration reset holds only if the ``clk`` side's
-acknowledge is still high when the reset releases. The reset clears the
-request level at its first synchronized edge, and while ``clk`` runs the
-acknowledge falls at most three ``clk`` edges later, whatever ``rst_n`` does.
-At the minimum reset length the bridge therefore sees it low three
-``cfg_clk`` edges before the release, unless ``clk`` is stopped or has a
-period above 4 ns. Run rare stops ``clk``, which the specification allows
-while ``cfg_clk`` runs.
+A configuration reset matters to the ``clk`` side of the bridge only while
+``clk`` is stopped or has a period above 4 ns. With ``clk`` at its rated
+period that side has dropped a cut-off request and its acknowledge well
+before a reset of minimum length ends. Run rare stops ``clk`` with the
+acknowledge high, and runs resets cut off register accesses with ``clk``
+stopped or slow (section 5.2). A buffer read is cut off only at the rated
+period.
 
 5. Testbench of release 1.1
 ---------------------------
@@ -498,6 +505,131 @@ signoff's gatesim check was run with the bench at commit 0ed11de on release
 Every run passed on both, from three random starts and from all ones, run
 rare included (``PASS gatesim 24 of 24 items passed, 444 s``). The netlists
 were those of release 2.0's build and were not rebuilt.
+
+5.2 Master update and bridge flush
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After release 2.1 (commit eb376d8) the RTL changed in two places that no run
+reached. The master update writes each master once, in its add sweep, and
+holds ``STEP`` from the start of the subtract sweep to the end of the add
+sweep. After ``cfg_rst`` the bridge sends a flush level round the ``clk``
+side and accepts no request until it has come back. Runs engine and resets
+gain the parts listed below.
+
+==================  ==============================================================
+Part                Input and check
+==================  ==============================================================
+masters read        random masters below 2^20, ``STEP`` 14 and random full-scale
+across an update    samples with valid in every cycle. In two updates twelve
+(run engine)        single reads, 40 ``clk`` edges apart, run from before the
+                    update to after it, and a read inside the update takes the
+                    master whose place in the index order matches its place in
+                    the update. Each read must return the model's master before
+                    or after the update, and the reads must include one inside
+                    the update, one that saw a master before it and one after it
+STEP written        in the update between them, ``STEP`` is written to 11 so that
+during an update    it acts about 20 edges into the subtract sweep, and every
+(run engine)        master is then read back to back. The reads and the masters
+                    after the update must match the model with ``STEP`` 14, and
+                    the next update must match it with ``STEP`` 11
+cut while clk is    a read or write of a random ``MASTER`` is accepted at C0 and
+stopped or slow     cut off by ``cfg_rst_n`` of minimum length, set up at C0. In
+(runs resets)       12 trials ``clk`` stops after 1 to 6 of its edges after C0
+                    and restarts ten ``cfg_clk`` cycles after the reset. In 24
+                    trials ``clk`` runs at 5, 9 or 16 ns and the reset follows
+                    C0 by 0 to 3 cycles. A write and a read of two other masters
+                    follow in the first cycle after the reset. The write must not
+                    be acknowledged while ``clk`` is stopped and must be
+                    performed, the read must return its own master, a cut write
+                    must leave its master at the old or the new value, and every
+                    other master must read back unchanged
+==================  ==============================================================
+
+The bench places the engine's reads by the block time. An update arms its
+swap ``ADAPT_CYCLES`` after the first vector of its block reaches the DDC, to
+within a few edges, and the bench takes the update to fill the
+2 x (8 x TAPS + 3) + 2 cycles before that edge, which is the engine's two
+sweeps with their pipeline fill, the correction step and the shadow load. A
+request raised on an idle port is accepted at the next ``cfg_clk`` edge and
+samples the register at the third ``clk`` edge after it (timc interface
+specification, section 3.1), so the sample edge of each placed read is known.
+A ``STEP`` write that acts outside the update stops the run. A reset set up
+at C0 acts at C0 + 3, the first edge at which ``reg_ack`` could rise, so
+every trial of run resets cuts its request off before the acknowledge.
+
+On the release 2.1 RTL the new testbench fails run engine and the three runs
+resets, and passes the other eight. The first failures are listed below. In
+run engine, the first read inside the update returns m', which the release
+2.1 RTL holds between its two sweeps, and in runs resets the write after a
+read cut off with ``clk`` stopped at the third edge is acknowledged with the
+cut read's acknowledge and never performed.
+
+::
+
+    check failed at clk edge 74359 (661051510): masters read across update 0: MASTER[4] read ffece17a, sampled at clk edge 74341, 12 edges into an update that arms its swap at edge 74401, neither fff1b5bd from before the update nor fff496ca after it
+    check failed at clk edge 89424 (798197540): cfg_rst_n after the read of MASTER[2], clk stopped 3 edges after C0: MASTER[30] reads 00000000 after the write of 00526109 that followed the reset
+
+Later in the same run engine, the reads after the ``STEP`` write fail even
+after the swap, because the release 2.1 RTL takes the new ``STEP`` for the
+rest of its subtract sweep (``MASTER[30] read ffd7c3c3, sampled between clk
+edges 85163 and 85167, with the swap armed at edge 85153, neither fff7c1c0
+from before the update nor fff9973e after it``). Each run resets fails six
+trials, the read and the write cut off with ``clk`` stopped at the third and
+at the fourth edge, and at 9 ns with the reset 3 cycles after C0 (seed 1:
+``cfg_rst_n 3 cfg_clk cycles after the read of MASTER[19], clk at 9.0 ns:
+MASTER[14] reads ffafc43d after the write of ffa7a1cc that followed the
+reset``).
+
+Each new part has a planted fault in ``tests/faults`` that restores the
+behaviour of release 2.1, with a ``[[fault]]`` entry in ``signoff/timc.toml``
+that names the run that must catch it. The faults are listed below.
+
+======================  ==========================================  ========================
+Patch                   Fault                                       Run that must fail
+======================  ==========================================  ========================
+master_written_twice    the subtract sweep writes m' and the add    engine, seed 4
+                        sweep adds the correction to it
+bridge_no_flush         ``cfg_rst`` sends the bridge straight to    resets, seed 1
+                        WAIT with no flush
+======================  ==========================================  ========================
+
+``signoff run signoff/timc.toml --only faults -j 3`` gave the line below.
+Each planted copy failed only the runs that hold its new part, run engine at
+four reads of m' over the three updates, and the three runs resets with six
+errors each. ``STEP`` is still held in ``master_written_twice``, so the
+``STEP`` part passed there.
+
+::
+
+    PASS  faults       11 of 11 items passed, 400 s
+
+The results of ``signoff run signoff/timc.toml --only
+lock,design,bench,mutants,coverage -j 3`` on the RTL of commit fce3566 with
+the earlier testbench and with the new one are listed below. The new parts
+reach no line, branch or drawn mutant that the other runs leave. The
+survivors are the five of section 2, and the second Booth digit among them
+is drawn as number 25 on this RTL with either testbench.
+
+=========================  ========================  ========================
+Figure                     Earlier testbench         New testbench
+=========================  ========================  ========================
+bench                      16 of 16 items            16 of 16 items
+mutants caught             28 of 30 (93.3%)          28 of 30 (93.3%)
+control mutants caught     17 of 20 (85%)            17 of 20 (85%)
+line coverage              99.599% (497 of 499)      99.599% (497 of 499)
+branch coverage            99.550% (221 of 222)      99.550% (221 of 222)
+survivors                  6, 25, 92, 94, 95         6, 25, 92, 94, 95
+run engine, clk cycles     62,683                    99,794
+runs resets, clk cycles    85,102 to 85,347          130,946 to 131,179
+=========================  ========================  ========================
+
+``make bench-seeds`` passed with the new testbench (``SEEDS PASS: 9 runs``).
+The reads are placed with the bench's fixed clock phases and at ``TAPS`` = 4
+only, and the update length that places them is taken from the engine's
+sweeps, not from the specification. A request cut off while ``clk`` is
+stopped or slow is a ``MASTER`` access, never a buffer read. The edge at
+which the bridge accepts the first request after a reset cannot be seen at
+the ports, so the later accept after the flush is not measured.
 
 6. Proofs
 ---------

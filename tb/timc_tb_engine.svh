@@ -656,9 +656,9 @@
     saw_after  = 0;
     foreach (items[i]) begin
       judge_master_read(items[i].address, items[i].rdata, old_masters, result,
-                        $sformatf("sampled %0d to %0d clk edges before the update armed its swap",
-                                  arm_edge - cfg_index(items[i].ack_cfg_edge - 3) - 3,
-                                  arm_edge - cfg_index(items[i].ack_cfg_edge - 4) - 3),
+                        $sformatf("sampled between clk edges %0d and %0d, with the swap armed at edge %0d",
+                                  cfg_index(items[i].ack_cfg_edge - 4) + 3, cfg_index(items[i].ack_cfg_edge - 3) + 3,
+                                  arm_edge),
                         what, saw_before, saw_after);
     end
     note($sformatf("%s: %0d reads saw a master before the update and %0d after it", what, saw_before, saw_after));
