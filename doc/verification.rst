@@ -509,12 +509,11 @@ were those of release 2.0's build and were not rebuilt.
 5.2 Master update and bridge flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After release 2.1 (commit eb376d8) the RTL changed in two places that no run
-reached. The master update writes each master once, in its add sweep, and
-holds ``STEP`` from the start of the subtract sweep to the end of the add
-sweep. After ``cfg_rst`` the bridge sends a flush level round the ``clk``
-side and accepts no request until it has come back. Runs engine and resets
-gain the parts listed below.
+The master update writes each master once, in its add sweep, and holds
+``STEP`` from the start of the subtract sweep to the end of the add sweep.
+After ``cfg_rst`` the bridge sends a flush level round the ``clk`` side and
+accepts no request until it has come back. Runs engine and resets check both
+with the parts listed below.
 
 ==================  ==============================================================
 Part                Input and check
@@ -557,31 +556,8 @@ A ``STEP`` write that acts outside the update stops the run. A reset set up
 at C0 acts at C0 + 3, the first edge at which ``reg_ack`` could rise, so
 every trial of run resets cuts its request off before the acknowledge.
 
-On the release 2.1 RTL the new testbench fails run engine and the three runs
-resets, and passes the other eight. The first failures are listed below. In
-run engine, the first read inside the update returns m', which the release
-2.1 RTL holds between its two sweeps, and in runs resets the write after a
-read cut off with ``clk`` stopped at the third edge is acknowledged with the
-cut read's acknowledge and never performed.
-
-::
-
-    check failed at clk edge 74359 (661051510): masters read across update 0: MASTER[4] read ffece17a, sampled at clk edge 74341, 12 edges into an update that arms its swap at edge 74401, neither fff1b5bd from before the update nor fff496ca after it
-    check failed at clk edge 89424 (798197540): cfg_rst_n after the read of MASTER[2], clk stopped 3 edges after C0: MASTER[30] reads 00000000 after the write of 00526109 that followed the reset
-
-Later in the same run engine, the reads after the ``STEP`` write fail even
-after the swap, because the release 2.1 RTL takes the new ``STEP`` for the
-rest of its subtract sweep (``MASTER[30] read ffd7c3c3, sampled between clk
-edges 85163 and 85167, with the swap armed at edge 85153, neither fff7c1c0
-from before the update nor fff9973e after it``). Each run resets fails six
-trials, the read and the write cut off with ``clk`` stopped at the third and
-at the fourth edge, and at 9 ns with the reset 3 cycles after C0 (seed 1:
-``cfg_rst_n 3 cfg_clk cycles after the read of MASTER[19], clk at 9.0 ns:
-MASTER[14] reads ffafc43d after the write of ffa7a1cc that followed the
-reset``).
-
 Each new part has a planted fault in ``tests/faults`` that restores the
-behaviour of release 2.1, with a ``[[fault]]`` entry in ``signoff/timc.toml``
+earlier behaviour, with a ``[[fault]]`` entry in ``signoff/timc.toml``
 that names the run that must catch it. The faults are listed below.
 
 ======================  ==========================================  ========================
@@ -636,7 +612,9 @@ the ports, so the later accept after the flush is not measured.
 
 Five mutants of signoff's draw survive every testbench run in release 1.0
 and release 1.1, and the same five, with the same numbers and lines, survive
-on the release 2.0 RTL. Each is settled outside signoff as listed below.
+on the release 2.0 RTL. On the RTL of release 3.0 the same five survive, the
+second Booth digit drawn as number 25 and the bridge's orphan line moved to
+line 94 by the flush ports. Each is settled outside signoff as listed below.
 ``make proofs`` runs ``make proof-booth`` and ``make proof-engine`` for the
 four that change no output, each beside a counter-mutant of the same line
 that must fail, and ``make proof-snap1`` for the tie of the engine's bank
@@ -649,7 +627,7 @@ Mutant  Place                           Outcome                           Settle
 ======  ==============================  ================================  ======================  ======================
 6       ``timc_booth_recoder.sv:21``    equivalent at ``timc_row``        ``make proof-booth``    record-1.1 and
                                                                                                   release-1.1
-23      ``timc_booth_recoder.sv:21``    equivalent at ``timc_row``        ``make proof-booth``    record-1.1 and
+25      ``timc_booth_recoder.sv:21``    equivalent at ``timc_row``        ``make proof-booth``    record-1.1 and
                                                                                                   release-1.1
 92      ``timc_engine.sv:349``          equivalent, every input free      ``make proof-engine``   record-1.1,
                                                                                                   release-1.1 and
@@ -657,7 +635,7 @@ Mutant  Place                           Outcome                           Settle
 94      ``timc_engine.sv:277``          equivalent with ``scan_en`` at 0  ``make proof-engine``   record-1.1,
                                                                                                   release-1.1 and
                                                                                                   release 2.0 RTL
-95      ``timc_bridge_clk.sv:92``       changes ``reg_ack`` timing that   ``make proof-bridge``   4b95e89, 188 s
+95      ``timc_bridge_clk.sv:94``       changes ``reg_ack`` timing that   ``make proof-bridge``   4b95e89, 188 s
                                         the specification leaves free,
                                         survives
 ======  ==============================  ================================  ======================  ======================
@@ -675,7 +653,7 @@ Mutant  Instance                                    Change                      
 ======  ==========================================  ========================================  =========================
 6       ``u_array.u_row4.g_recoder[3].u_recoder``   ``padded[10]`` held at 0 in               ``negative[5]`` becomes
                                                     ``padded[11] & padded[10]``               ``padded[12]``
-23      ``u_array.u_row0.g_recoder[2].u_recoder``   ``padded[5] & padded[4]`` held at 0       ``negative[2]`` becomes
+25      ``u_array.u_row0.g_recoder[2].u_recoder``   ``padded[5] & padded[4]`` held at 0       ``negative[2]`` becomes
                                                                                               ``padded[6]``
 ======  ==========================================  ========================================  =========================
 

@@ -41,7 +41,7 @@ lemmas=$(echo $proved | wc -w)
 counters=$(echo $refuted | wc -w)
 
 if [ ${#failed[@]} -eq 0 ]; then
-  echo "PROOF PASS booth: mutants 6 and 23 leave timc_row.sample unchanged ($lemmas lemmas proved, $counters counter-mutant runs fail with counterexamples, $elapsed s)"
+  echo "PROOF PASS booth: mutants 6 and 25 leave timc_row.sample unchanged ($lemmas lemmas proved, $counters counter-mutant runs fail with counterexamples, $elapsed s)"
   exit 0
 fi
 
