@@ -21,7 +21,9 @@ OPENROAD     := $(PINNED) openroad -exit -no_init -threads $(THREADS)
 
 RTL          ?= $(sort $(wildcard rtl/*.sv))
 SDC          := constraints/timc_func.sdc constraints/timc_shift.sdc
-TIMING       := flow/setup.tcl flow/constraints.tcl $(SDC)
+# The flow's stages read the functional SDC only, so a change of the shift
+# SDC redoes the views and sign-off, not the layout.
+TIMING       := flow/setup.tcl flow/constraints.tcl constraints/timc_func.sdc
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no
 # scan twin, and the flow swaps only DFFHQN flops for scan flops.

@@ -84,17 +84,10 @@ set_output_delay {*}$config_arrival -min 0    $config_ports_out
 # scan_en: clock gates and SRAM enables
 # ==============================================================================
 
-# scan_en is static through a shift. It still reaches the clock gates' SE pins
-# and the SRAM enables, so it is timed from both clocks.
-set_input_delay {*}$sample_arrival -max 4000 [get_ports scan_en]
-set_input_delay {*}$sample_arrival -min 0    [get_ports scan_en]
-set_input_delay {*}$config_arrival -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$config_arrival -min 0    -add_delay [get_ports scan_en]
-
-# Each endpoint of scan_en is timed from its own clock only, because the
-# enable does not change during a shift.
-set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
+# scan_en does not change during a shift. It reaches the clock gates and
+# SRAM enables of both clocks, so like the resets it has no input budget and
+# is bounded to one sample period from the pin.
+set_max_delay 889 -ignore_clock_latency -from [get_ports scan_en]
 
 # ==============================================================================
 # Asynchronous resets

@@ -8,6 +8,10 @@ read_sdc $root/constraints/timc_func.sdc
 # the shift paths too. Sign-off holds it at 0 or 1 in each mode.
 unset_case_analysis [get_ports scan_en]
 
+# Shift mode bounds scan_en to 889 ps from the pin to the clock gates and
+# SRAM enables of both clocks, so the flow repairs its net to a tighter bound.
+set_max_delay 800 -ignore_clock_latency -from [get_ports scan_en]
+
 # Signals stay on M2 to M7 and clocks on M4 to M7. M1 holds only cell pins,
 # and M8 and M9 carry the supply.
 set_routing_layers -signal M2-M7 -clock M4-M7
