@@ -317,7 +317,10 @@ itself. The resets
 synchronizers, so they carry no hold check and are bounded to 889 ps from the
 pin to the synchronizers inside the block. The scan ports carry no data in
 functional mode. In scan shift mode every port has 4.0 ns of the 10 ns period
-on its own clock, and ``scan_en`` has it on each clock that it reaches.
+on its own clock, except ``scan_en``. It is static through a shift but reaches
+the clock gates and SRAM enables of both clocks, so, like the resets, it is
+bounded to 889 ps from the pin to those endpoints and carries no input
+budget.
 
 9. Power
 --------

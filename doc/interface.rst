@@ -44,6 +44,7 @@ ddc_valid, ddc_data                  400 ps          DDC capture
 reg_*                 2.0 ns         2.0 ns          of the 4.0 ns cfg_clk period
 irq                                  2.0 ns
 all, scan shift       4.0 ns         4.0 ns          both clocks at 10 ns
+scan_en, scan shift   none                           at most 889 ps from the pin to its loads
 ====================  =============  ==============  ===============================
 
 2. Converter and DDC
