@@ -283,6 +283,54 @@ proc centroid {members} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
+# ==============================================================================
+# Input gate
+# ==============================================================================
+
+# The input gate's enable comes from adc_valid after the 578 ps input delay,
+# so its clock-gating check has the least margin of any in the block. When the
+# converter registers below it are early, the gate's own clock is delayed,
+# which moves the check later too, rather than the registers' leaves.
+set input_gate [$block findInst u_array.u_input_gate.u_icg]
+if {$input_gate eq "NULL"} {
+  error "cts: no input gate"
+}
+for {set step 1} {1} {incr step} {
+  estimate_parasitics -placement
+
+  set sum 0.0
+  foreach inst $registers {
+    set sum [expr {$sum + [get_property [clock_pin $inst] arrival_max_rise]}]
+  }
+  set mean [expr {$sum / [llength $registers]}]
+
+  set offsets {}
+  foreach inst $port_regs {
+    if {[gate_above [[$inst findITerm CLK] getNet]] eq $input_gate} {
+      lappend offsets [expr {[get_property [clock_pin $inst] arrival_max_rise] - $mean}]
+    }
+  }
+  if {![llength $offsets]} {
+    error "cts: no port register below the input gate"
+  }
+  set average [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  if {$average > -20.0 || $step > 3} break
+
+  set gate_pin "[string map {\\ {}} [$input_gate getName]]/CLK"
+  set gate_net [[$input_gate findITerm CLK] getNet]
+  lassign [$input_gate getLocation] x y
+  set name "input_gate_delay_$step"
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [sta::find_net [string map {\\ {}} [$gate_net getName]]] \
+    -load_pins [list [sta::find_pin $gate_pin]] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name "${name}_clk"
+  foreach new_net [$block getNets] {
+    if {[string match "${name}_clk*" [$new_net getName]]} { $new_net setSigType CLOCK }
+  }
+  puts [format "timc cts: input gate delayed, its %d port registers %.1f ps early on average" \
+    [llength $offsets] $average]
+}
+puts [format "timc cts: input gate's port registers %.1f ps from the mean arrival" $average]
+
 set early_limit    -20.0
 set late_limit      20.0
 set buffer_lead     30.0

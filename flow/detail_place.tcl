@@ -43,6 +43,22 @@ foreach bterm [$block getBTerms] {
 # it free of case analysis.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
+# adc_valid drives the input gate's enable, whose clock-gating check has the
+# least margin in the block after the 578 ps input delay. Its port keeps no
+# buffer, and the gate is the SLVT one, whose enable setup is 7 ps shorter.
+set valid_buffers {}
+foreach iterm [[[$block findBTerm adc_valid] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    lappend valid_buffers [$inst getName]
+  }
+}
+if {[llength $valid_buffers] != 1} {
+  error "place: adc_valid has [llength $valid_buffers] port buffers, not 1"
+}
+remove_buffers {*}$valid_buffers
+replace_cell u_array.u_input_gate.u_icg ICGx1_ASAP7_75t_SL
+
 # ==============================================================================
 # Repair
 # ==============================================================================
