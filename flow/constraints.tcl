@@ -9,8 +9,15 @@ read_sdc $root/constraints/timc_func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # Shift mode bounds scan_en to 889 ps from the pin to the clock gates and
-# SRAM enables of both clocks, so the flow repairs its net to a tighter bound.
-set_max_delay 800 -ignore_clock_latency -from [get_ports scan_en]
+# SRAM enables of both clocks. Placement and the clock tree stages repair its
+# long net to 700 ps, because global-route parasitics add about 100 ps to it,
+# and the routed stages hold it just inside the bound.
+if {$stage_input in {3_2_scan_stitch.odb 3_3_detail_place.odb 4_1_cts.odb}} {
+  set scan_enable_bound 700
+} else {
+  set scan_enable_bound 880
+}
+set_max_delay $scan_enable_bound -ignore_clock_latency -from [get_ports scan_en]
 
 # Signals stay on M2 to M7 and clocks on M4 to M7. M1 holds only cell pins,
 # and M8 and M9 carry the supply.
