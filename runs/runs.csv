@@ -41,3 +41,6 @@ eco-planted,2026-12-26,eco,,,,,,,make eco-planted on a copy of release 2.0's rou
 record-2.1,2026-12-26,eco,,,,,,23279,make signoff --record from a clean clone of 448870c in the project folder with an empty build folder: synthesis and placement equal to release 2.0; clock tree differs (port registers ordered by database handle); detailed route 3 h 41 min in six passes to 0 violations; ECO hold -2.56 ps after the swap so whole-block rewiring (1415 violations after the first pass); stopped at 06:51 in the second pass; no verdict
 release-2.1,2026-12-26,signoff,6.753,0,8.572,0,0,23279,make signoff --release at eb376d8 (release commit) on a copy of slew-margin-2.0: ECO redone with no new wires; SIGNOFF PASS (30 passed; lock 2/2 and record 27/27); own checks pass and SEEDS PASS but POWER OPEN at 15.835 mW TT full with propagated clocks; proofs pass; exit 0 in 3963 s
 eco-rebuild,2026-12-26,eco,9.36,0,9.62,,0,23279,flow/eco.tcl at 4a3e809 on a copy of record-2.1's routed database (4 threads): hold -2.56 ps after the swap; 2 hold buffers; 4 nets rerouted in 2 rounds (698 s); WIRING PASS with 0 other nets changed; 0 window markers; stage 1765 s; not signed off
+cts-repeat,2026-12-26,cts,,,,,,,flow/cts.tcl and flow/cts_repair.tcl at a32d843 run a second time in another process (12 threads) on the first build's 3_3_detail_place.odb: 4_1_cts.odb and 4_2_cts_repair.odb byte-identical to the first run's; port registers ordered by name
+build-3.0-first,2026-12-26,detail_route,0.61,,10.03,0,0,23279,release 3.0 RTL at fce3566 with 12 threads: 48877 synthesized cells; 5949 flops; global route 0 overflow; detail route 0 violations in 50 min; shift scan_en tree 1394 ps (chain of 26 buffers) against the 889 ps bound; superseded
+build-3.0,2026-12-26,detail_route,-13.80,-70.58,9.91,0,0,23279,make route at daa617d with 14 threads from global placement: input gate delay none (registers -11.7 ps); 25 port skew buffers; global route setup -13.8 ps (master update write path) hold 9.9 ps scan_en 89 ps inside 880 ps; detail route 0 violations in 44 min
