@@ -44,3 +44,4 @@ eco-rebuild,2026-12-26,eco,9.36,0,9.62,,0,23279,flow/eco.tcl at 4a3e809 on a cop
 cts-repeat,2026-12-26,cts,,,,,,,flow/cts.tcl and flow/cts_repair.tcl at a32d843 run a second time in another process (12 threads) on the first build's 3_3_detail_place.odb: 4_1_cts.odb and 4_2_cts_repair.odb byte-identical to the first run's; port registers ordered by name
 build-3.0-first,2026-12-26,detail_route,0.61,,10.03,0,0,23279,release 3.0 RTL at fce3566 with 12 threads: 48877 synthesized cells; 5949 flops; global route 0 overflow; detail route 0 violations in 50 min; shift scan_en tree 1394 ps (chain of 26 buffers) against the 889 ps bound; superseded
 build-3.0,2026-12-26,detail_route,-13.80,-70.58,9.91,0,0,23279,make route at daa617d with 14 threads from global placement: input gate delay none (registers -11.7 ps); 25 port skew buffers; global route setup -13.8 ps (master update write path) hold 9.9 ps scan_en 89 ps inside 880 ps; detail route 0 violations in 44 min
+record-3.0,2026-12-26,signoff,5.824,0,8.119,0,0,23279,make signoff --record at daa617d on build-3.0: SIGNOFF FAIL (28 passed; electrical failed: adc_valid has no port buffer); shift setup +53.5 ps hold +8.1 ps at SS; IR 0.91%; own checks SCAN XCHECK SEEDS floorplan VIEWS VT GATING pass; power and proofs not finished

@@ -9,60 +9,58 @@ taps in the background from 2,048-sample snapshots held in four 256x128 SRAMs.
 The design is specified in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, and the review of its plan in `doc/design_review.rst`.
 
-![Floorplan of the routed block of release 2.0](runs/timc_floorplan.png)
+![Floorplan of the routed block of release 3.0](runs/timc_floorplan.png)
 
-The picture is the floorplan of release 2.0's routed block (run
-record-2.0), drawn by `make image`: the four SRAMs, the correction
-array, the adaptation engine and the register logic, each in its own colour.
-A standard cell takes its unit from its instance name or the module wire it
-drives, and a gate that synthesis left unnamed from its neighbours in the
-netlist. `runs/timc_routed.png` shows every routed wire of the same layout and
+The picture is the floorplan of release 3.0's routed block (run build-3.0),
+drawn by `make image`: the four SRAMs, the correction array, the adaptation
+engine and the register logic, each in its own colour. A standard cell takes
+its unit from its instance name or the module wire it drives, and a gate that
+synthesis left unnamed from its neighbours in the netlist.
+`runs/timc_routed.png` shows every routed wire of the same layout and
 `runs/timc_placed.png` the placed cells.
 
-**Release 2.1 is release 2.0's layout with three items open.** Its layout
-is that of release 2.0's run of record (record-2.0), and its release run
-(release-2.1) ended in SIGNOFF PASS with release 2.1's checks. Full-load
-standard-cell power at TT, with the clocks propagated through the tree, is
-15.83 mW, 5.7% below release 1.1's 16.79 mW and short of the 10% cut
-(15.112 mW). The ECO stage's rerouting of only the nets that it changes did
-not converge on its planted test. A rebuild from an empty folder gave a
-different clock tree, because the clock tree stage orders port registers by
-database handle, and needed that rerouting. All three stand open in
-`signoff/pending` with their causes.
+**Release 3.0 is a new layout of repaired RTL.** A MASTER read during an
+update now returns the value before or after it, a register request cut off
+by `cfg_rst_n` while `clk` is stopped or slow no longer answers the next
+request, and the scan shift constraints time the flops behind the clock
+gates. The block was laid out again from synthesis (run build-3.0), and its
+run of record (record-3.0) ended in SIGNOFF FAIL on one item: `adc_valid` meets logic without a port buffer, which the new flow removed. Full-load standard-cell power
+at TT with propagated clocks was not measured on it before this commit, and release 2.1's 15.83 mW misses the 10% cut of 15.112 mW,
+and the ECO stage's rerouting of only the nets that it changes still did not
+converge on its planted test. Both stand open in `signoff/pending`.
 
 ## Release
 
-Release 2.1 is commit eb376d8, whose release run (release-2.1,
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout on release 2.0's
-routed layout) ended in SIGNOFF PASS with 30 checks passed, the lock and
-record checks among them, and exited 0 after 3,963 s
-(`runs/2026-12-26-release-2.1.rst`). Release 2.0 is commit c604566, release
-1.1 is commit 4b95e89 and release 1.0 is commit 0412d58.
+Release 3.0 is not signed off. Its run of record (record-3.0,
+`make signoff SIGNOFF_FLAGS=--record` on this checkout with build/ rebuilt
+from synthesis at fourteen threads, started at commit daa617d) ended in SIGNOFF FAIL, 28 checks passed and `electrical` failed on the port buffer of `adc_valid`
+(`runs/2026-12-26-release-3.0.rst`). Release 2.1 is commit eb376d8, release
+2.0 is commit c604566, release 1.1 is commit 4b95e89 and release 1.0 is
+commit 0412d58.
 
-**What release 2.1 is.** Release 2.1 keeps release 2.0's RTL, floorplan and
-flow settings and closes items of its open list:
+**What release 3.0 is.** Release 3.0 repairs three faults of release 2.1
+and nothing else:
 
-- the power figures charge every clock pin with the slew of its tree
-  (`scripts/power_clocks.tcl`), and the cut is judged against release 1.1
-  measured the same way (run propagated-1.1);
-- run rare's mean check follows the second saturation of the master update,
-  which seeds 3 and 7 reached, and `make bench-seeds` runs rare with seeds 1
-  to 9 beside sign-off's twelve runs;
-- run rare fills `u_snap1` across a swap, pins the edge at which a stale bank
-  is freed to its cycle, and clears `ADAPT_EN` one edge after a capture
-  completes, each new check with a planted fault (nine in all);
-- the ECO stage's rewiring path routes only the nets that it changes, by
-  release 1.1's method, and leaves every other wire in place;
-- `make report-clock-pins` gives the clock slew at the clock pins;
-- a rebuild from an empty build folder in the project's folder (run
-  record-2.1) showed that two builds of one commit differ from the clock
-  tree on (below).
+- the master update writes each master once, in its add sweep, which forms
+  m' again from the unchanged master and accumulator, with `STEP` held
+  through the update (`rtl/timc_master.sv`, `rtl/timc_adapt.sv`);
+- after `cfg_rst_n` the bridge sends a flush level round the `clk` side and
+  accepts again only once it has come back and fallen, so `clk` may run at
+  any period from 889 ps up, or stop, while `cfg_clk` runs
+  (`rtl/timc_bridge_cfg.sv`, `rtl/timc_bridge_clk.sv`);
+- the scan shift SDC holds SE at 1 on the scan flops' pins rather than at
+  the `scan_en` port, so OpenSTA passes the clocks through the clock gates,
+  and bounds `scan_en` to 889 ps from the pin as for the resets; the CI
+  check reads the mode as signed off;
+- runs engine and resets check the first two, each with a planted fault
+  (eleven in all).
 
-Release 2.0 (`runs/2026-12-25-release-2.0.rst`) folded release 1.1's ECO into
-the RTL, tied the engine's bank select to `u_snap0` on the strength of
-`make proof-snap1`, and built the clock tree of BUFx4 and BUFx8 and the scan
-chains within one clock gate's subtree to lower the power
-(`runs/2026-12-25-power-screens.rst`).
+The new layout needed four flow changes: the clock tree stage orders the
+port registers by name, so two builds of one commit give the same tree
+(run cts-repeat); the flow repairs the `scan_en` net to the shift bound;
+`adc_valid` keeps no port buffer and the input gate is the SLVT ICG; and
+the clock tree stage delays the input gate's own clock when its converter
+registers are early.
 
 **Power before and after.** The table gives the standard cells' power from
 the testbench's idle, partial and workload runs on each release's final
@@ -90,24 +88,32 @@ clock-pin energy at the sharpest edge (integration notes, section 9).
 **How each release is built.** Each release builds from its own commit
 with `make signoff`, which rebuilds every result from committed files:
 
-- release 2.1: `make signoff` on this commit builds from synthesis into
+- release 3.0: `make signoff` on this commit builds from synthesis into
   `build/timc/`, signs off, and runs the own checks and the proofs beside
-  it; `make views` gives its hand-off views. The signed-off layout is
-  release 2.0's build (run slew-margin-2.0). A build from an empty folder
-  differs from it from the clock tree on (`rebuild_order` below), and the
-  one made for release 2.1 (run record-2.1) had no verdict;
+  it; `make views` gives its hand-off views. Two builds of one commit give
+  the same clock tree (run cts-repeat);
+- release 2.1: `git checkout eb376d8 && make signoff`, whose signed-off
+  layout is release 2.0's build (run slew-margin-2.0);
 - release 2.0: `git checkout c604566 && make signoff`;
 - release 1.1: `git checkout 4b95e89 && make signoff` builds release 1.0 in
   `build/timc/` and the ECO in `build/timc_eco/`, and `make eco-views` gives
   release 1.1's views;
 - release 1.0: `git checkout 0412d58 && make signoff`.
 
-The clock tree stage orders the port registers by their database handles,
-whose text holds a memory address, so two builds from the same commit can
-differ from the clock tree on (record-2.1 against record-2.0,
-`runs/2026-12-26-release-2.1.rst`, section 5).
+`make eco-planted` and `make eco-unchanged` (`tests/eco/`) test the ECO stage
+on a copy of a routed database. They are not part of the build or of CI, and
+their runs eco-planted and eco-unchanged were made at commit 2244442 on
+release 2.0's layout.
 
 ## Targets and results
+
+Run record-3.0 on release 3.0's layout, which is not signed off, gave setup
++5.8 ps at SS (TT +95.8, FF +138.8), hold +8.1 ps at SS, scan shift setup
++53.5 ps and hold +8.1 ps at SS with the flops behind clock gates timed, IR
+drop 0.91%, 48,873 synthesized and 53,467 placed cells, 5,949 flops and
+59.1% utilization, 0 DRC violations, coverage 99.599% of lines and 99.550% of
+branches, mutants 28 of 30 and 17 of 20 in control logic, planted faults 11
+of 11. The table below is release 2.1's, which stays the signed-off release.
 
 The table compares the specification's targets with the figures of the
 layout of releases 2.0 and 2.1, from release 2.0's run of record (record-2.0,
@@ -141,48 +147,43 @@ margin, and the layout was routed again from there
 
 ## Closed and open
 
-Closed in release 2.1: power figures with the clocks propagated through the
-tree and the cut judged on them; run rare's mean check at seeds 3 and 7
-(the check missed the second saturation of the master update, and the RTL
-was right), with seeds 1 to 9 run by `make bench-seeds`; a run that fills
-`u_snap1` across a swap; the freeing edge pinned to its cycle; the CTRL
-write that clears `ADAPT_EN` one edge after a capture completes; eight
-planted faults for the new checks; the clock slew at the clock pins in the
-integration notes; the lock check in a run from the project's folder.
-Closed in releases 2.0, 1.1 and 1.0 as listed at their release commits.
+Closed in release 3.0: a MASTER read between the two update sweeps
+returned m'; a request cut off by `cfg_rst_n` while `clk` was stopped or
+slow answered the next request; the scan shift SDC left the flops behind
+clock gates untimed and the CI check hid it; two builds of one commit gave
+different clock trees (`rebuild_order`). Each fault has a test that fails on
+release 2.1's RTL (`doc/verification.rst`, section 5.2) and a planted fault.
+Closed in releases 2.1, 2.0, 1.1 and 1.0 as listed at their release commits.
 
 Still open:
 
-- full-load standard-cell power at TT is 15.83 mW with propagated clocks
+- release 3.0 is not signed off: the flow removes `adc_valid`'s port buffer, which signoff's `electrical` check requires (`signoff/pending`, `port_buffers`); the fix is to keep the buffer and win the input gate's margin at the clock tree, in a new layout;
+- full-load standard-cell power at TT is 15.83 mW (release 2.1) with propagated clocks, not yet measured on release 3.0,
   against the 15.112 mW of a 10% cut (`signoff/pending`, `power_full_load`);
   a shorter clock tree broke setup in every form tried, and stage 3 cannot
   take the product cut's adder (`runs/2026-12-25-power-screens.rst`);
 - the ECO stage routes only the nets that it changes, but on its planted
   test (a hold buffer removed, a 56-load driver downsized) the rounds did
-  not converge: rerouted neighbours pushed violations onto their own
-  neighbours (`signoff/pending`, `eco_reroute`; run eco-planted); on the
-  rebuild's real hold miss it converged in two rounds (run eco-rebuild);
-- the clock tree stage orders port registers by database handle, so a
-  rebuild of one commit can give a different tree and layout; the rebuild
-  from an empty folder (run record-2.1) reached the ECO stage with hold at
-  -2.56 ps after the swap, and its clone's older whole-block rewiring was
-  stopped in its second pass, so release 2.1 has no rebuild of record
-  (`signoff/pending`, `rebuild_order`); release 2.1's ECO stage repaired a
-  copy of that layout with 4 nets rerouted and no other wire changed (run
-  eco-rebuild), which was not signed off; the fix of the order changes the
-  layout and is left to its own release;
+  not converge (`signoff/pending`, `eco_reroute`; run eco-planted); the
+  stage changed no wire on release 3.0's layout;
+- the bridge's flush covers a request cut off by `cfg_rst_n`; runs resets
+  cut off MASTER accesses only, never a buffer read while `clk` is stopped or
+  slow, and the later accept after the flush is measured only in a
+  simulation of the bridge alone (`runs/2026-12-26-release-3.0.rst`,
+  section 3);
+- the new MASTER-read and `STEP` checks run at TAPS = 4 only, because the
+  bench cannot build TAPS = 2;
 - mutant 95 of the bridge survives: it moves `reg_ack` of a request queued
   behind a cut-off buffer read by one `cfg_clk` cycle, a latency that the
   interface specification does not fix (`make proof-bridge` gives the
-  counterexample and ends in PROOF FAIL);
+  counterexample and ends in PROOF FAIL, with the rewrite of line 94 proved);
 - the proof of mutant 94 holds with `scan_en` at 0 only, two steps of the
   Booth proofs' composition rest on reasoning, and the proof that the engine
   never needs `u_snap1` assumes `scan_en` at 0; signoff still counts all five
   survivors, since it reads no outside proof;
-- the checks of the new rare parts' set-up steps have no planted fault, the
-  freeing edge is pinned with the bench's fixed clock phases, and a stale
-  bank freed by an update's own swap while the engine runs is not judged to
-  the cycle;
+- the checks of run rare's set-up steps have no planted fault, the freeing
+  edge is pinned with the bench's fixed clock phases, and a stale bank freed
+  by an update's own swap while the engine runs is not judged to the cycle;
 - the SRAM figures rest on its typical-only view, whose clock energy does
   not follow the chip enable;
 - the view check times the block with the same OpenSTA as the views'
@@ -225,8 +226,8 @@ the flow through global placement with its constraint and supply checks, the
 early sign-off run on the placed database, the floorplan check and the
 four-state check, with the bench checks and the flow side by side
 (`make -j 3`), and `make bench-seeds`. From a clean checkout of commit
-4a3e809 with an empty HOME, `.ci/run` passed in 1,364 s (23 min) while a
-detailed route loaded fourteen of the fifteen cores (1,108 s at dbdf893). `make signoff` rebuilds the block from synthesis to
+daa617d with an empty HOME, `.ci/run` passed in 921 s (15 min), pinned to
+three cores beside a fourteen-thread detailed route. `make signoff` rebuilds the block from synthesis to
 GDS with fourteen threads on cores 0 to 13, builds the views, and then runs
 signoff on cores 0 to 7 while the project's own checks and the proofs of the
 surviving mutants (`make proofs`) run on cores 8 to 14
@@ -249,7 +250,10 @@ twice for release 1.0, each for a report named in its commit message and in
 the run record of run input-gate (commits b4eaf2a and 9681482). Release 2.0
 folds release 1.1's free term into `rtl/timc_capture.sv` (commit c4265cf)
 and ties the engine's bank select to `u_snap0` on the strength of
-`make proof-snap1` (commit 80228c0).
+`make proof-snap1` (commit 80228c0). Release 3.0 changes the master update
+(commits 2fa0155 and fce3566) and the bridge's reset (commit 21bdb40) for
+the two faults named in their commit messages and in run record
+`runs/2026-12-26-release-3.0.rst`.
 
 The project needs these tools, installed on the build machine:
 
