@@ -200,7 +200,9 @@ WRITE_REFUSED set                                     the edge at which the refu
 
 ``irq`` is high while any STATUS bit in [11:8] is set whose IRQ_MASK bit is
 set. It changes at the third ``cfg_clk`` edge after the ``clk`` edge that
-follows a change of the masked status.
+follows a change of the masked status. At ``rst_n`` the ``clk`` register
+clears with the status, so ``irq`` falls at the third ``cfg_clk`` edge after
+the ``clk`` edge at which the reset acts.
 
 3.3 Master writes and commits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,7 +299,8 @@ request in flight when both resets assert           performed once or not at all
 first request after ``cfg_rst_n`` ends              accepted at the first edge at which the bridge is idle
                                                     (after the synchronized reset releases and the flush
                                                     level has come back from the ``clk`` side and fallen
-                                                    again, section 6), and performed normally
+                                                    again, timc specification, section 5), and
+                                                    performed normally
 first request after ``rst_n`` ends                  performed on the freshly reset registers
 ==================================================  ==========================================================
 
@@ -311,6 +314,10 @@ latency of its reset synchronizer. It also accepts none and gives no
 ``reg_ack`` while its own synchronized copy of ``rst_n`` is low. A ``reg_ack``
 can therefore still come up to two ``cfg_clk`` edges after ``rst_n`` falls, for
 an access that was performed before the reset.
+
+After ``cfg_rst_n`` a flush level makes one round trip through the ``clk`` side
+before the bridge accepts a request (timc specification, section 5). At the
+rated clocks this adds three ``cfg_clk`` cycles.
 
 At power-up both resets must be asserted together, because the ``clk`` side of
 the bridge is cleared partly by ``rst_n`` and partly by the request level,
