@@ -118,7 +118,7 @@ cts: $(BUILD)/4_2_cts_repair.odb
 $(BUILD)/4_1_cts.odb: $(BUILD)/3_3_detail_place.odb $(call stamp,flow/cts.tcl flow/ports.tcl $(TIMING))
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
 
-$(BUILD)/4_2_cts_repair.odb: $(BUILD)/4_1_cts.odb $(call stamp,flow/cts_repair.tcl $(TIMING))
+$(BUILD)/4_2_cts_repair.odb: $(BUILD)/4_1_cts.odb $(call stamp,flow/cts_repair.tcl flow/ports.tcl $(TIMING))
 	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/4_2_cts_repair.log
 
 # ==============================================================================
@@ -127,10 +127,10 @@ $(BUILD)/4_2_cts_repair.odb: $(BUILD)/4_1_cts.odb $(call stamp,flow/cts_repair.t
 
 route: $(BUILD)/5_2_detail_route.odb
 
-$(BUILD)/5_1_global_route.odb: $(BUILD)/4_2_cts_repair.odb $(call stamp,flow/global_route.tcl $(TIMING))
+$(BUILD)/5_1_global_route.odb: $(BUILD)/4_2_cts_repair.odb $(call stamp,flow/global_route.tcl flow/ports.tcl $(TIMING))
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
 
-$(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb $(call stamp,flow/detail_route.tcl $(TIMING))
+$(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb $(call stamp,flow/detail_route.tcl flow/ports.tcl $(TIMING))
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
 
 # ==============================================================================
@@ -171,7 +171,7 @@ final: $(BUILD)/6_final.odb
 
 gds: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(call stamp,flow/final.tcl flow/rvt.tcl $(TIMING))
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(call stamp,flow/final.tcl flow/rvt.tcl flow/ports.tcl $(TIMING))
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb

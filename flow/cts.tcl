@@ -295,6 +295,36 @@ set input_gate [$block findInst u_array.u_input_gate.u_icg]
 if {$input_gate eq "NULL"} {
   error "cts: no input gate"
 }
+
+# The gate sits above its registers by its own delay and two levels of its
+# subtree, so its check comes about 150 ps before their clock. Its subtree
+# is made of SLVT buffers, with a BUFx12f at its root, so that its registers
+# come earlier and the loop below delays the gate's own clock in turn, which
+# moves the check later.
+set level 0
+set nets [list [[$input_gate findITerm GCLK] getNet]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {![string match BUF* $master_name]} continue
+      if {$level == 0} {
+        set target BUFx12f_ASAP7_75t_SL
+      } else {
+        regsub {_ASAP7_75t_(L|R)$} $master_name {_ASAP7_75t_SL} target
+      }
+      $inst swapMaster [[ord::get_db] findMaster $target]
+      puts "timc cts: input gate subtree level $level, [$inst getName] $master_name to $target"
+      lappend next [[$inst findITerm Y] getNet]
+    }
+  }
+  set nets $next
+  incr level
+}
+
 for {set step 1} {1} {incr step} {
   estimate_parasitics -placement
 
@@ -473,5 +503,7 @@ report_worst_slack -min
 report_tns -min
 
 global_connect
+
+check_port_buffers $block
 
 write_db $build/4_1_cts.odb

@@ -44,20 +44,29 @@ foreach bterm [$block getBTerms] {
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 # adc_valid drives the input gate's enable, whose clock-gating check has the
-# least margin in the block after the 578 ps input delay. Its port keeps no
-# buffer, and the gate is the SLVT one, whose enable setup is 7 ps shorter.
-set valid_buffers {}
+# least margin in the block after the 578 ps input delay. The gate is the SLVT
+# one, whose enable setup is 7 ps shorter, and its port buffer and the enable
+# logic between them are SLVT too.
+set valid_loads {}
 foreach iterm [[[$block findBTerm adc_valid] getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {[string match BUF* [[$inst getMaster] getName]]} {
-    lappend valid_buffers [$inst getName]
-  }
+  lappend valid_loads [$iterm getInst]
 }
-if {[llength $valid_buffers] != 1} {
-  error "place: adc_valid has [llength $valid_buffers] port buffers, not 1"
+if {[llength $valid_loads] != 1 || ![string match BUF* [[[lindex $valid_loads 0] getMaster] getName]]} {
+  error "place: adc_valid is not behind one port buffer"
 }
-remove_buffers {*}$valid_buffers
 replace_cell u_array.u_input_gate.u_icg ICGx1_ASAP7_75t_SL
+set valid_buffer [lindex $valid_loads 0]
+$valid_buffer swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set enable_net [[[$block findInst u_array.u_input_gate.u_icg] findITerm ENA] getNet]
+foreach iterm [$enable_net getITerms] {
+  if {![$iterm isOutputSignal]} continue
+  set driver [$iterm getInst]
+  set driver_master [[$driver getMaster] getName]
+  if {[regsub {_ASAP7_75t_(L|R)$} $driver_master {_ASAP7_75t_SL} fast_master]} {
+    $driver swapMaster [[ord::get_db] findMaster $fast_master]
+  }
+  puts "timc place: input gate enable from [$driver getName], [[$driver getMaster] getName]"
+}
 
 # ==============================================================================
 # Repair
@@ -95,5 +104,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # New cells join the supply nets by the grid's connection rules.
 global_connect
+check_port_buffers $block {clk cfg_clk}
 
 write_db $build/3_3_detail_place.odb

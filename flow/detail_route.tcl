@@ -31,4 +31,7 @@ if {![design_is_routed]} {
   error "detail_route: the design has unrouted nets"
 }
 
+source $root/flow/ports.tcl
+check_port_buffers [ord::get_db_block]
+
 write_db $build/5_2_detail_route.odb

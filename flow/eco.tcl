@@ -576,6 +576,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_flavours $block
 report_power -corner slow
 
+check_port_buffers $block
+
 # The routed database comes from the routing sessions, with the same netlist
 # as this one and every wire in place.
 if {$rewire} {

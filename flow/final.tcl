@@ -22,6 +22,9 @@ check_placement -verbose
 
 # The DEF is written beside the database, so that the streamed GDS finds the
 # LEFs that the KLayout technology names relative to it.
+source $root/flow/ports.tcl
+check_port_buffers [ord::get_db_block]
+
 write_db      $build/6_final.odb
 write_def     $build/6_final.def
 

@@ -54,4 +54,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 global_connect
 
+source $root/flow/ports.tcl
+check_port_buffers [ord::get_db_block]
+
 write_db $build/5_1_global_route.odb

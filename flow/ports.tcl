@@ -35,3 +35,39 @@ proc port_registers {net direction} {
   }
   return [lsort -unique $found]
 }
+
+# Sign-off wants a buffer between every port and the logic behind it, so
+# each stage from the placement on ends with this check. Every cell on a
+# port's net must be a buffer. A port that no cell reads or drives needs none,
+# and the clock ports, whose trees the clock tree stage builds, are left out
+# before it.
+proc check_port_buffers {block {exempt {}}} {
+  set bare {}
+  set buffered 0
+  set unused 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in $exempt} continue
+    set buffers 0
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+      } else {
+        incr other
+      }
+    }
+    if {$other} {
+      lappend bare [$bterm getName]
+    } elseif {$buffers} {
+      incr buffered
+    } else {
+      incr unused
+    }
+  }
+  if {[llength $bare]} {
+    error "ports: [llength $bare] ports without a port buffer: [lrange [lsort $bare] 0 19]"
+  }
+  puts "ports: $buffered ports behind buffers, $unused unused, [llength $exempt] left out"
+}
