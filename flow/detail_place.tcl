@@ -54,6 +54,10 @@ foreach iterm [[[$block findBTerm adc_valid] getNet] getITerms] {
 if {[llength $valid_loads] != 1 || ![string match BUF* [[[lindex $valid_loads 0] getMaster] getName]]} {
   error "place: adc_valid is not behind one port buffer"
 }
+# Hold buffers for stage1_valid, which adc_valid also feeds, go on that
+# branch behind the port buffer, not on the port's own net, where they would
+# delay the gate's enable as well.
+[[$block findBTerm adc_valid] getNet] setDoNotTouch 1
 replace_cell u_array.u_input_gate.u_icg ICGx1_ASAP7_75t_SL
 set valid_buffer [lindex $valid_loads 0]
 $valid_buffer swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
