@@ -27,14 +27,16 @@ global_route \
 #
 # The estimate of global routing still falls short of the extracted wire on
 # long nets with many loads: on release 2.0's first build a BUFx10 driving 64
-# OA211x2 over 30 x 22 um read 293 ps here and 411 ps on the routed layout.
-# Slew is therefore repaired with a margin of 25% (to 240 ps).
+# OA211x2 over 30 x 22 um read 293 ps here and 411 ps on the routed layout,
+# and on release 3.0's second build a BUFx5 driving 86 loads read 230 ps here
+# and 343 ps extracted. Slew is therefore repaired with a margin of 35% (to
+# 208 ps).
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
-repair_design -slew_margin 25
+repair_design -slew_margin 35
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement
