@@ -11,7 +11,7 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 
 ![Floorplan of the routed block of release 3.0](runs/timc_floorplan.png)
 
-The picture is the floorplan of release 3.0's routed block (run build-3.0),
+The picture is the floorplan of release 3.0's routed block (run build-3.0b),
 drawn by `make image`: the four SRAMs, the correction array, the adaptation
 engine and the register logic, each in its own colour. A standard cell takes
 its unit from its instance name or the module wire it drives, and a gate that
@@ -19,27 +19,21 @@ synthesis left unnamed from its neighbours in the netlist.
 `runs/timc_routed.png` shows every routed wire of the same layout and
 `runs/timc_placed.png` the placed cells.
 
-**Release 3.0 is a new layout of repaired RTL.** A MASTER read during an
-update now returns the value before or after it, a register request cut off
-by `cfg_rst_n` while `clk` is stopped or slow no longer answers the next
-request, and the scan shift constraints time the flops behind the clock
-gates. The block was laid out again from synthesis (run build-3.0), and its
-run of record (record-3.0) ended in SIGNOFF FAIL on one item: `adc_valid` meets logic without a port buffer, which the new flow removed. Full-load standard-cell power
-at TT with propagated clocks was not measured on it before this commit, and release 2.1's 15.83 mW misses the 10% cut of 15.112 mW,
-and the ECO stage's rerouting of only the nets that it changes still did not
-converge on its planted test. Both stand open in `signoff/pending`.
-
 ## Release
 
-Release 3.0 is not signed off. Its run of record (record-3.0,
-`make signoff SIGNOFF_FLAGS=--record` on this checkout with build/ rebuilt
-from synthesis at fourteen threads, started at commit daa617d) ended in SIGNOFF FAIL, 28 checks passed and `electrical` failed on the port buffer of `adc_valid`
-(`runs/2026-12-26-release-3.0.rst`). Release 2.1 is commit eb376d8, release
-2.0 is commit c604566, release 1.1 is commit 4b95e89 and release 1.0 is
-commit 0412d58.
+**Release 3.0 is signed off.** Its run of record, record-3.0b, is
+`make signoff SIGNOFF_FLAGS=--record` at commit 5c613b9, which laid the
+block out from global route on (run build-3.0b) and ended in
+SIGNOFF PASS with 29 checks passed (`runs/2026-12-26-record-3.0b.rst`). Full-load standard-cell
+power at TT with propagated clocks is 15.86 mW, above the 15.112 mW of
+a 10% cut, and stands open in `signoff/pending` (`power_full_load`), as does
+the ECO stage's rerouting of only the nets that it changes (`eco_reroute`).
+Commits after 5c613b9 change documents, run records, pictures and the
+pending list only. Release 2.1 is commit eb376d8,
+release 2.0 is commit c604566, release 1.1 is commit 4b95e89 and release 1.0
+is commit 0412d58.
 
-**What release 3.0 is.** Release 3.0 repairs three faults of release 2.1
-and nothing else:
+**What release 3.0 is.** Release 3.0 repairs three faults of release 2.1:
 
 - the master update writes each master once, in its add sweep, which forms
   m' again from the unchanged master and accumulator, with `STEP` held
@@ -51,47 +45,40 @@ and nothing else:
 - the scan shift SDC holds SE at 1 on the scan flops' pins rather than at
   the `scan_en` port, so OpenSTA passes the clocks through the clock gates,
   and bounds `scan_en` to 889 ps from the pin as for the resets; the CI
-  check reads the mode as signed off;
-- runs engine and resets check the first two, each with a planted fault
-  (eleven in all).
+  check reads the mode as signed off.
 
-The new layout needed four flow changes: the clock tree stage orders the
-port registers by name, so two builds of one commit give the same tree
-(run cts-repeat); the flow repairs the `scan_en` net to the shift bound;
-`adc_valid` keeps no port buffer and the input gate is the SLVT ICG; and
-the clock tree stage delays the input gate's own clock when its converter
-registers are early.
+Runs engine and resets check the first two, each with a planted fault
+(eleven in all). Every port, `adc_valid` included, is behind a buffer, and
+each flow stage from placement on checks it.
 
-**Power before and after.** The table gives the standard cells' power from
-the testbench's idle, partial and workload runs on each release's final
-netlist with its extracted parasitics (`scripts/power_ratios.sh`), with the
-clocks propagated, beside the figures with an ideal edge at every clock pin
-that releases 1.1 and 2.0 published, which are superseded. Release 2.1's
-layout is release 2.0's, and its figures are those of run propagated-2.0,
-which the release run gave again. The four SRAMs add an estimate of 12.62 to
-12.63 mW in every load, from their typical-only view.
+**Power.** The table gives the standard cells' power from the testbench's
+idle, partial and workload runs on each release's final netlist with its
+extracted parasitics and propagated clocks (`scripts/power_ratios.sh`).
+Release 2.1's layout is release 2.0's, so its figures are those of run
+propagated-2.0. The four SRAMs add an estimate of 12.62 to 12.63 mW in every
+load, from their typical-only view.
 
-| Load | Corner | Release 1.1 (propagated-1.1), mW | Release 2.1 (propagated-2.0), mW | Change | Superseded, ideal edge: 1.1 / 2.0, mW |
+| Load | Corner | Release 1.1 (propagated-1.1), mW | Release 2.1 (propagated-2.0), mW | Release 3.0 (record-3.0b), mW | 3.0 against 2.1 |
 |---|---|---|---|---|---|
-| idle | SS | 1.800 | 1.715 | -4.7% | 1.801 / 1.709 |
-| idle | TT | 1.570 | 1.479 | -5.8% | 1.571 / 1.474 |
-| partial | SS | 10.051 | 9.497 | -5.5% | 10.095 / 9.511 |
-| partial | TT | 11.935 | 11.223 | -6.0% | 11.985 / 11.247 |
-| full | SS | 13.872 | 13.132 | -5.3% | 13.931 / 13.153 |
-| full | TT | 16.792 | 15.835 | -5.7% | 16.861 / 15.871 |
+| idle | SS | 1.800 | 1.715 | 1.865 | +8.7% |
+| idle | TT | 1.570 | 1.479 | 1.478 | -0.1% |
+| partial | SS | 10.051 | 9.497 | 9.664 | +1.8% |
+| partial | TT | 11.935 | 11.223 | 11.221 | 0.0% |
+| full | SS | 13.872 | 13.132 | 13.305 | +1.3% |
+| full | TT | 16.792 | 15.835 | 15.858 | +0.1% |
 
-Idle is 13.1% of full load at SS and 9.3% at TT, and partial load
-72.3% and 70.9%, within the specification's 15% and 85%. Propagation takes
-0.15% to 0.43% off partial and full load, because the kit's flop tables charge the most
-clock-pin energy at the sharpest edge (integration notes, section 9).
+In release 3.0 idle is 14.0% of full load at SS and 9.3% at TT, and
+partial load 72.6% and 70.8%, within the specification's 15% and
+85%. The full-load figure at TT misses the 15.112 mW of a 10% cut below
+release 1.1.
 
 **How each release is built.** Each release builds from its own commit
 with `make signoff`, which rebuilds every result from committed files:
 
-- release 3.0: `make signoff` on this commit builds from synthesis into
-  `build/timc/`, signs off, and runs the own checks and the proofs beside
-  it; `make views` gives its hand-off views. Two builds of one commit give
-  the same clock tree (run cts-repeat);
+- release 3.0: `make signoff` builds from synthesis into `build/timc/`,
+  signs off, and runs the own checks and the proofs beside it; `make views`
+  gives its hand-off views. Two builds of one commit give the same clock
+  tree (run cts-repeat);
 - release 2.1: `git checkout eb376d8 && make signoff`, whose signed-off
   layout is release 2.0's build (run slew-margin-2.0);
 - release 2.0: `git checkout c604566 && make signoff`;
@@ -100,50 +87,36 @@ with `make signoff`, which rebuilds every result from committed files:
   release 1.1's views;
 - release 1.0: `git checkout 0412d58 && make signoff`.
 
-`make eco-planted` and `make eco-unchanged` (`tests/eco/`) test the ECO stage
-on a copy of a routed database. They are not part of the build or of CI, and
-their runs eco-planted and eco-unchanged were made at commit 2244442 on
-release 2.0's layout.
+Release 1.1's ECO patches and scripts lie in `archive/eco-1.1/`, outside
+the build and CI; they run at commit 4b95e89 as above. `make eco-planted`
+and `make eco-unchanged` (`tests/eco/`) test the ECO stage on a copy of a
+routed database. They are not part of the build or of CI, and their runs
+eco-planted and eco-unchanged were made at commit 2244442 on release 2.0's
+layout.
 
 ## Targets and results
 
-Run record-3.0 on release 3.0's layout, which is not signed off, gave setup
-+5.8 ps at SS (TT +95.8, FF +138.8), hold +8.1 ps at SS, scan shift setup
-+53.5 ps and hold +8.1 ps at SS with the flops behind clock gates timed, IR
-drop 0.91%, 48,873 synthesized and 53,467 placed cells, 5,949 flops and
-59.1% utilization, 0 DRC violations, coverage 99.599% of lines and 99.550% of
-branches, mutants 28 of 30 and 17 of 20 in control logic, planted faults 11
-of 11. The table below is release 2.1's, which stays the signed-off release.
+The table compares the specification's targets with release 3.0's figures
+from its run of record (record-3.0b, with its own checks and power) and
+with release 2.1's from record-2.0 and run propagated-2.0.
 
-The table compares the specification's targets with the figures of the
-layout of releases 2.0 and 2.1, from release 2.0's run of record (record-2.0,
-`make signoff SIGNOFF_FLAGS=--record` at commit 89e558a on run
-slew-margin-2.0's layout) and, for power, run propagated-2.0, beside those of
-release 1.1.
-
-| Target | Specification | Releases 2.1 and 2.0 (record-2.0) | Release 1.1 (record-1.1) |
+| Target | Specification | Release 3.0 (record-3.0b) | Release 2.1 (record-2.0) |
 |---|---|---|---|
-| Sample clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | +6.75 ps (TT +91.3, FF +135.6); shift +615.5 ps at SS | +6.6 ps |
-| Hold at SS and FF | slack at least 0 | +8.57 ps at FF, +23.1 at SS, +14.9 at TT | +3.2 ps at FF |
-| Port register skew | within 44.45 ps of the mean | 21.0 ps | 22.7 ps |
-| Clock slew at TT | at most 60 ps | 54.3 ps | 30.5 ps |
+| Sample clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | +7.0 ps (TT +95.0, FF +138.8) | +6.75 ps (TT +91.3, FF +135.6) |
+| Scan shift at SS | slack at least 0, every flop timed | setup +56.3 ps, hold +6.6 ps, every flop timed | +615.5 ps, flops behind clock gates untimed |
+| Hold at SS, TT and FF | slack at least 0 | +6.6 ps at SS, +7.4 at TT, +7.9 at FF | +8.57 ps at FF, +23.1 at SS, +14.9 at TT |
+| Port register skew | within 44.45 ps of the mean | 39.1 ps (`u_array.ddc_valid` at SS) | 21.0 ps |
+| Clock slew at TT | at most 60 ps | 53.3 ps | 54.3 ps |
 | Signal slew | at most 320 ps | met | met |
 | Latency, throughput | at most 7 cycles, 8 samples a cycle | 6 cycles, 8 | 6, 8 |
-| Cells | about 52,000 (ceiling 104,000) | 49,563 synthesized (46,251 logic), 53,694 placed | 49,469, 54,918 |
-| Flops | (none) | 5,935 | 5,952 |
-| Outline | die 22,800 to 23,300 um2 | 213.408 x 109.08 um = 23,279 um2, 59.0% utilization | the same outline |
-| Static IR drop | at most 3% | 1.03% | 0.97% |
-| Standard-cell power, full load at TT, propagated clocks | at most 15.112 mW (10% below release 1.1) | 15.83 mW (propagated-2.0), open | 16.79 mW (propagated-1.1) |
-| Idle and partial load, propagated clocks | at most 15% and 85% of full | 13.1% / 9.3%, 72.3% / 70.9% at SS / TT | 13.0% / 9.3%, 72.5% / 71.1% |
-| DRC | no class beyond a stock block's | 0 violations | 0 |
-| Bench quality | (signoff) | release 2.1's bench: coverage 99.59% of lines, 99.53% of branches; mutants 28 of 30, 17 of 20 in control logic; planted faults 9 of 9 | 99.59%, 99.08%; 28 of 30, 17 of 20; 1 of 1 |
-
-The first build of release 2.0 (run build-2.0) routed clean but broke the
-slew limit on one net of 64 loads whose global-route estimate was 293 ps
-and its extracted slew 411 ps; an ECO route of one buffer did not converge
-(run eco-slew-2.0). The global-route stage now repairs slew with a 25%
-margin, and the layout was routed again from there
-(`runs/2026-12-25-release-2.0.rst`, section 2).
+| Cells | about 52,000 (ceiling 104,000) | 48,873 synthesized (45,578 logic), 53,588 placed | 49,563 synthesized, 53,694 placed |
+| Flops | (none) | 5,949 | 5,935 |
+| Outline | die 22,800 to 23,300 um2 | 213.408 x 109.08 um = 23,279 um2, 59.2% utilization | the same outline, 59.0% |
+| Static IR drop | at most 3% | 0.96% on VDD (6.70 mV), 0.77% on VSS (5.37 mV) | 1.03% |
+| Standard-cell power, full load at TT, propagated clocks | at most 15.112 mW (10% below release 1.1) | 15.86 mW, open | 15.83 mW (propagated-2.0), open |
+| Idle and partial load, propagated clocks | at most 15% and 85% of full | 14.0% / 9.3%, 72.6% / 70.8% at SS / TT | 13.1% / 9.3%, 72.3% / 70.9% at SS / TT |
+| DRC | no class beyond a stock block's | 0 violations | 0 violations |
+| Bench quality | (signoff) | coverage 99.60% of lines, 99.55% of branches; mutants 28 of 30, 17 of 20 in control logic; planted faults 11 of 11 | coverage 99.59% of lines, 99.53% of branches; mutants 28 of 30, 17 of 20 in control logic; planted faults 9 of 9 |
 
 ## Closed and open
 
@@ -151,21 +124,21 @@ Closed in release 3.0: a MASTER read between the two update sweeps
 returned m'; a request cut off by `cfg_rst_n` while `clk` was stopped or
 slow answered the next request; the scan shift SDC left the flops behind
 clock gates untimed and the CI check hid it; two builds of one commit gave
-different clock trees (`rebuild_order`). Each fault has a test that fails on
-release 2.1's RTL (`doc/verification.rst`, section 5.2) and a planted fault.
-Closed in releases 2.1, 2.0, 1.1 and 1.0 as listed at their release commits.
+different clock trees. Each fault has a test that fails on release 2.1's
+RTL (`doc/verification.rst`, section 5.2) and a planted fault. Closed in
+releases 2.1, 2.0, 1.1 and 1.0 as listed at their release commits.
 
 Still open:
 
-- release 3.0 is not signed off: the flow removes `adc_valid`'s port buffer, which signoff's `electrical` check requires (`signoff/pending`, `port_buffers`); the fix is to keep the buffer and win the input gate's margin at the clock tree, in a new layout;
-- full-load standard-cell power at TT is 15.83 mW (release 2.1) with propagated clocks, not yet measured on release 3.0,
+- full-load standard-cell power at TT is 15.86 mW with propagated clocks,
   against the 15.112 mW of a 10% cut (`signoff/pending`, `power_full_load`);
   a shorter clock tree broke setup in every form tried, and stage 3 cannot
   take the product cut's adder (`runs/2026-12-25-power-screens.rst`);
-- the ECO stage routes only the nets that it changes, but on its planted
-  test (a hold buffer removed, a 56-load driver downsized) the rounds did
-  not converge (`signoff/pending`, `eco_reroute`; run eco-planted); the
-  stage changed no wire on release 3.0's layout;
+- the ECO stage routes only the nets that it changes, but its rounds did not
+  converge on its planted test (a hold buffer removed, a 56-load driver
+  downsized; run eco-planted) nor on release 3.0's second build, where one
+  86-load net was split (`signoff/pending`, `eco_reroute`); the global-route
+  stage's slew margin keeps such nets from reaching it;
 - the bridge's flush covers a request cut off by `cfg_rst_n`; runs resets
   cut off MASTER accesses only, never a buffer read while `clk` is stopped or
   slow, and the later accept after the flush is measured only in a
@@ -226,8 +199,9 @@ the flow through global placement with its constraint and supply checks, the
 early sign-off run on the placed database, the floorplan check and the
 four-state check, with the bench checks and the flow side by side
 (`make -j 3`), and `make bench-seeds`. From a clean checkout of commit
-daa617d with an empty HOME, `.ci/run` passed in 921 s (15 min), pinned to
-three cores beside a fourteen-thread detailed route. `make signoff` rebuilds the block from synthesis to
+5c613b9 with an empty HOME, `.ci/run` passed in 2,601 s (43 min), pinned to
+three cores that a fourteen-thread detailed route shared (921 s at commit
+daa617d beside a route on the other cores). `make signoff` rebuilds the block from synthesis to
 GDS with fourteen threads on cores 0 to 13, builds the views, and then runs
 signoff on cores 0 to 7 while the project's own checks and the proofs of the
 surviving mutants (`make proofs`) run on cores 8 to 14
@@ -282,6 +256,7 @@ once on a deliberately broken input and failed.
 | Run rare with seeds 1 to 9 | `make bench-seeds` | every run passes on the RTL |
 | Scan shift through every chain | `make scan-shift` | each `scan_out` repeats its `scan_in` after exactly the chain's length |
 | Hand-off views | `make check-views` | LEF against the database and the pin table; late and early Liberty arcs within 2 ps or 2% of flat timing at SS and FF; a parent's timing equal to the views' |
+| Port buffers | every flow stage from placement on (`check_port_buffers` in `flow/ports.tcl`) | every port's net holds buffers only; on the placed and final databases of release 3.0's first layout it reported `adc_valid` |
 | Surviving mutants and the tie | `make proofs` (`make proof-booth`, `make proof-engine`, `make proof-snap1`) | mutants 6, 25, 92 and 94 equal to the RTL, each counter-mutant of the same line refuted; the engine never needs `u_snap1`, and the counter-mutant in which capture prefers the higher bank fails |
 
 The power check fails above 15.112 mW at full load and TT (on release 1.1's
@@ -294,15 +269,15 @@ allowance for the clipped part taken out. `make power-breakdown` is a
 report, not a check, and fails on a missing SPEF or a dump cut before its
 window ends.
 
-In run release-2.1 the own checks gave SCAN PASS, XCHECK PASS, SEEDS PASS
-(9 runs), `check_floorplan: clean`, CHECK VIEWS PASS, VT PASS, GATING PASS
-and `POWER OPEN: full-load power at TT is 15.834720 mW, above 15.112 mW`,
-and the three proofs passed. In run record-2.0 the own checks gave SCAN PASS (8 chains, 5,935 flops),
-XCHECK PASS, `check_floorplan: clean`, CHECK VIEWS PASS, VT PASS (2.03%
-SLVT), GATING PASS (5,876 of 5,935 flops gated) and `POWER OPEN:
-full-load power at TT is 15.870520 mW, above 15.17 mW, listed in
-signoff/pending as power_full_load`, and the proofs PROOF PASS booth,
-engine and snap1. Each proof runs beside a counter-mutant that must fail.
+In run record-3.0b the own checks gave SCAN PASS (8 chains, 5,949 flops),
+XCHECK PASS, SEEDS PASS (9 runs), `check_floorplan: clean`, CHECK VIEWS
+PASS, VT PASS (4.53% SLVT), GATING PASS (5,882 of 5,949 flops gated) and
+`POWER OPEN: full-load power at TT is 15.858330 mW, above 15.112 mW, listed
+in signoff/pending as power_full_load`, and the proofs PROOF PASS booth,
+engine and snap1. The flow stages of its layout printed `ports: 331 ports
+behind buffers, 8 unused, 2 left out` at placement, where the clock ports
+still wait for their trees, and `ports: 333 ports behind buffers, 8 unused,
+0 left out` in every stage after it. Each proof runs beside a counter-mutant that must fail.
 
 ## Layout of the repository
 
