@@ -17,15 +17,15 @@ and is controlled through a register port on its north edge. Its ports,
 registers and handshakes are given in the timc interface specification, and
 its function in the timc specification.
 
-Release 2.0 is a full build of the same design with lower standard-cell
-power. It keeps the outline, pins, supplies, SRAM placement and power grid
-of releases 1.0 and 1.1, so a parent built for them takes it unchanged, but
-its clock tree, scan chains and timing views are new. Its views are built by
-``make views`` into ``build/timc/views/``. The figures in these notes come
-from release 2.0's run of record (run record-2.0) where a table names it, and
-otherwise from run input-gate (commit 68995ee), the run of record of release
-1.0, whose outline, pins, supplies and blockages release 2.0 shares. Each
-table names its run, so that a later run can replace its figures.
+Release 3.0 is a full build of the design. It keeps the outline, pins,
+supplies, SRAM placement and power grid of releases 1.0 to 2.1, so a parent
+built for them takes it unchanged, but its clock tree, scan chains and timing
+views are new. Its views are built by ``make views`` into
+``build/timc/views/``. The figures in these notes come from release 3.0's
+run of record (run record-3.0b) where a table names it, and otherwise from
+run input-gate (commit 68995ee), the run of record of release 1.0, whose
+outline, pins, supplies and blockages release 3.0 shares. Each table names
+its run, so that a later run can replace its figures.
 
 2. Hand-off views
 -----------------
@@ -206,22 +206,21 @@ halo keep their well taps.
 6. Static IR drop
 -----------------
 
-The block's static drop was measured by sign-off from ideal supplies at the
-20 M9 pin shapes of each rail. Each SRAM is counted at its view's power
-(3.16 to 3.17 mW) plus the specification's 3 mW, which sign-off adds to every
-instance of the SRAM, so 6.16 to 6.17 mW. The
-specification allows 3% on each rail for the whole path from the parent's
-supply to the cells, and the drops of the two levels add. The block is given
-1.0%, which covers its measured drop, and the parent keeps 2.0% from its
-supply to the block's M8 and M9 pins. The figures of run input-gate are
-listed below.
+The specification allows 3% on each rail for the whole path from the
+parent's supply to the cells, and the drops of the two levels add. Sign-off
+measured the block's static drop on release 3.0's layout (run record-3.0b)
+from ideal supplies at the 20 M9 pin shapes of each rail, with each SRAM
+counted at its view's power plus the specification's 3 mW, which sign-off
+adds to every instance of the SRAM. The 3% is split as below: the block's
+share covers its measured drop, and the parent keeps the rest from its
+supply to the block's M8 and M9 pins.
 
-=====  ====================  ===================  ====================
-Rail   Block drop            Block share          Parent share
-=====  ====================  ===================  ====================
-VDD    0.97% (6.77 mV)       1.0%                 2.0%
-VSS    0.73% (5.08 mV)       1.0%                 2.0%
-=====  ====================  ===================  ====================
+=====  ========================  ===========  ============
+Rail   Block drop (record-3.0b)  Block share  Parent share
+=====  ========================  ===========  ============
+VDD    0.96% (6.70 mV)           1.0%         2.0%
+VSS    0.77% (5.37 mV)           1.0%         2.0%
+=====  ========================  ===========  ============
 
 7. Clocks
 ---------
@@ -232,50 +231,49 @@ register. The parent treats them as asynchronous and adds no timing path
 between them.
 
 The clock insertion delays inside the block are listed below. They were
-measured on the routed block of run record-2.0 (``make check-views``), flat,
-one corner at a time,
-without derates and with an ideal edge at the clock pin, which are the
-conditions of the views. The register mean is the mean arrival at every
-register's clock pin, the reference from which the port budgets count. The
-earliest ``clk`` sinks are the SRAM clock pins.
+measured on the routed block of run record-3.0b (``make check-views``),
+flat, one corner at a time, without derates and with an ideal edge at the
+clock pin, which are the conditions of the views. The register mean is the
+mean arrival at every register's clock pin, the reference from which the
+port budgets count.
 
 =========  ======  ===============  =============  =============
 Clock      Corner  Earliest sink    Latest sink    Register mean
 =========  ======  ===============  =============  =============
-clk        SS      354.4 ps         574.9 ps       448.8 ps
-clk        FF      202.9 ps         319.4 ps       256.1 ps
-cfg_clk    SS      121.5 ps         133.9 ps       128.0 ps
-cfg_clk    FF      70.0 ps          77.4 ps        73.5 ps
+clk        SS      353.6 ps         585.2 ps       461.9 ps
+clk        FF      203.8 ps         333.6 ps       265.0 ps
+cfg_clk    SS      121.8 ps         136.6 ps       128.6 ps
+cfg_clk    FF      70.1 ps          77.7 ps        73.8 ps
 =========  ======  ===============  =============  =============
 
 The clock slew at the clock pins is listed below (``make report-clock-pins``
-on the routed block of run record-2.0, flat, one corner at a time, without
+on the routed block of run record-3.0b, flat, one corner at a time, without
 derates). Here each clock pin is driven through the functional constraints'
-BUFx4 driver, as in sign-off, so the arrivals lie 5 to 16 ps later than in
+BUFx4 driver, as in sign-off, so the arrivals lie 5 to 25 ps later than in
 the table above. Each pin counts once, with the worse of its rising and
 falling slew. The flops' worst slew at TT is the figure that sign-off holds to
 60 ps. The four SRAM clock pins load the tree more than a flop and are listed
-apart. Their worst slew, 104.7 ps at SS, is within the 227 ps of the SRAM
+apart. Their worst slew, 104.4 ps at SS, is within the 227 ps of the SRAM
 view.
 
 =========  ======  ===========  ============  ===========  ============================
 Clock      Corner  Sinks        Worst slew    Mean slew    Arrival, earliest to mean
                                                            to latest
 =========  ======  ===========  ============  ===========  ============================
-clk        SS      5,853 flops  76.8 ps       37.6 ps      391.9, 464.1, 582.0 ps
-clk        TT      5,853 flops  54.3 ps       26.3 ps      285.4, 336.6, 416.9 ps
-clk        FF      5,853 flops  44.2 ps       20.6 ps      224.0, 263.3, 322.7 ps
-clk        SS      4 SRAMs      104.7 ps      87.4 ps      369.8, 426.6, 506.6 ps
-clk        TT      4 SRAMs      77.1 ps       61.0 ps      268.3, 308.8, 365.2 ps
-clk        FF      4 SRAMs      63.4 ps       47.4 ps      210.5, 241.7, 284.7 ps
-cfg_clk    SS      82 flops     28.8 ps       23.7 ps      134.6, 138.1, 141.0 ps
-cfg_clk    TT      82 flops     20.2 ps       16.5 ps      97.9, 100.5, 103.2 ps
-cfg_clk    FF      82 flops     15.9 ps       12.9 ps      76.2, 78.4, 81.0 ps
+clk        SS      5,863 flops  75.7 ps       36.6 ps      378.7, 483.4, 598.6 ps
+clk        TT      5,863 flops  53.3 ps       25.6 ps      274.9, 351.0, 433.5 ps
+clk        FF      5,863 flops  43.2 ps       20.2 ps      215.3, 274.8, 339.5 ps
+clk        SS      4 SRAMs      104.4 ps      91.6 ps      400.4, 464.3, 490.8 ps
+clk        TT      4 SRAMs      77.3 ps       66.5 ps      290.6, 337.0, 356.9 ps
+clk        FF      4 SRAMs      64.2 ps       54.1 ps      228.4, 265.1, 284.0 ps
+cfg_clk    SS      86 flops     30.8 ps       24.7 ps      135.1, 138.6, 143.6 ps
+cfg_clk    TT      86 flops     21.7 ps       17.3 ps      98.3, 100.9, 104.3 ps
+cfg_clk    FF      86 flops     17.1 ps       13.5 ps      76.4, 78.7, 81.2 ps
 =========  ======  ===========  ============  ===========  ============================
 
-The worst flop at every corner of ``clk`` is a correlator register of phase
-1 (``u_adapt.u_correlator.g_phase[1]``), and the worst SRAM pin is that of
-the regressor buffer.
+The worst flop of ``clk`` is a correlator register of phase 3 at SS and TT
+and of phase 7 at FF (``u_adapt.u_correlator.g_phase[3]`` and ``[7]``), and
+the worst SRAM pin is that of the error buffer.
 
 The parent balances each instance's ``clk`` pin so that the block's register
 mean lines up with the clocks of the converter's retiming stage and of the
@@ -325,43 +323,34 @@ budget.
 9. Power
 --------
 
-The power of the block is listed below for release 2.1, whose layout is
-release 2.0's, with release 1.1's standard cells beside it. Both columns come
-from the testbench's idle, partial and workload runs on the final netlist
-with its extracted parasitics (``scripts/power_ratios.sh``), at SS and TT,
-with the clocks propagated through the built tree, so that each clock pin is
-charged with the slew of its tree (runs propagated-2.0 and propagated-1.1).
-The SRAM column is the four SRAMs together, from the SRAM's typical-only
-Liberty at every corner, so it is an estimate. It was taken on run
-build-2.0's netlist with an ideal clock edge, since the view charges only the
-clock and the chip and write enables, whose activity is the same in every
-build. The power ratios of the specification are taken on the standard cells
-alone.
+The power of the block is listed below for release 3.0 (run record-3.0b),
+with release 1.1's standard cells beside it (run propagated-1.1). Both
+columns come from the testbench's idle, partial and workload runs on the
+final netlist with its extracted parasitics (``scripts/power_ratios.sh``), at
+SS and TT, with the clocks propagated through the built tree, so that each
+clock pin is charged with the slew of its tree. The SRAM column is the four
+SRAMs together, from the SRAM's typical-only Liberty at every corner, so it
+is an estimate. It was taken on run build-2.0's netlist with an ideal clock
+edge, since the view charges only the clock and the chip and write enables,
+whose activity is the same in every build. The power ratios of the
+specification are taken on the standard cells alone.
 
 =======  ======  ===================  ===================  ===================
 Load     Corner  Standard cells (mW)  Release 1.1 (mW)     SRAMs (mW)
 =======  ======  ===================  ===================  ===================
-idle     SS      1.72                 1.80                 12.62 (estimate)
+idle     SS      1.86                 1.80                 12.62 (estimate)
 idle     TT      1.48                 1.57                 12.62 (estimate)
-partial  SS      9.50                 10.05                12.62 (estimate)
+partial  SS      9.66                 10.05                12.62 (estimate)
 partial  TT      11.22                11.94                12.62 (estimate)
-full     SS      13.13                13.87                12.63 (estimate)
-full     TT      15.83                16.79                12.63 (estimate)
+full     SS      13.31                13.87                12.63 (estimate)
+full     TT      15.86                16.79                12.63 (estimate)
 =======  ======  ===================  ===================  ===================
 
-Idle power is 13.1% of full load at SS and 9.3% at TT, and partial load is
-72.3% and 70.9%, within the specification's 15% and 85%. The standard cells
-draw 5.7% less at full load and TT than in release 1.1, mostly because the
+Idle power is 14.0% of full load at SS and 9.3% at TT, and partial load is
+72.6% and 70.8%, within the specification's 15% and 85%. The standard cells
+draw 5.6% less at full load and TT than in release 1.1, mostly because the
 clock tree is built of BUFx4 and BUFx8 in place of BUFx12 (run
-power-screens), which is short of the 10% cut (15.112 mW) that release 2.0
-aimed at. Releases 1.1 and 2.0 published figures with an ideal edge at every
-clock pin (16.86 and 15.87 mW at full load and TT), which are superseded. On
-the same dumps the propagated figures lie 0.15% to 0.43% lower at partial and
-full load, because the kit's flop tables charge the most clock-pin energy at
-the sharpest edge (0.511 fJ at 5 ps against 0.497 fJ at 40 ps on a falling
-SDFHx1 clock). Release 2.0's idle figures lie 0.35% higher, because at idle
-the tree's own buffers, whose inputs now see the slower edges of BUFx4 and
-BUFx8 drivers, carry most of the clock power.
+power-screens), which is short of the 10% cut (15.112 mW).
 
 The SRAM figures barely move between loads because the SRAM view charges
 1.345 pJ on every rise and fall of ``clk`` whatever ``ce_in`` and ``we_in``
@@ -380,14 +369,15 @@ gate delay, which comes straight off the hold slack of the 552 macro inputs.
 The gate is a measure for a derivative with a characterized SRAM, whose view
 charges clock energy only on enabled cycles.
 
-Sign-off's own power check on the workload at TT gives 41.43 mW for the block,
-of which 24.66 mW in the SRAMs. The SRAMs' part is the same view's 12.66 mW
+Sign-off's own power check on the workload at TT gives 40.49 mW for the block
+(run record-3.0b), of which 24.66 mW in the SRAMs. The SRAMs' part is the same view's 12.66 mW
 (12.11 mW internal, 0.03 mW switching on the read data, 0.52 mW leakage) plus
 the 3 mW for each SRAM that the specification sets for IR analysis, which
 sign-off adds to every instance of the SRAM. The factor of about two between
 the two SRAM figures is that allowance, 12.0 mW for the four. These figures
 were taken from the SRAM view's power tables, the bench's power report and
-sign-off's instance power table of run input-gate.
+sign-off's instance power table of run input-gate, and sign-off gives the
+same 24.66 mW for the SRAMs in run record-3.0b.
 
 10. Four instances in the transceiver
 -------------------------------------
@@ -442,23 +432,23 @@ every clock gate and holds the SRAMs' chip enable low, and both clocks run at
 100 MHz. The scan shift SDC holds SE at 1 on the pins of the scan flops and
 not at the ``scan_en`` port, because an STA tool passes no clock edge through
 an ICG whose SE is held constant, and the flops behind the gates would then
-go untimed. The chains of run record-2.0 are listed below, with the output
+go untimed. The chains of run record-3.0b are listed below, with the output
 polarity that the scan shift simulation on its final netlist found.
 
 =====  =======  ======  ===============
 Chain  Clock    Flops   ``scan_out``
 =====  =======  ======  ===============
-0      clk      836     true
-1      clk      836     true
-2      clk      836     true
-3      clk      836     true
-4      clk      838     true
-5      clk      836     true
-6      clk      835     inverted
-7      cfg_clk  82      true
+0      clk      838     true
+1      clk      838     true
+2      clk      838     true
+3      clk      838     true
+4      clk      841     inverted
+5      clk      838     true
+6      clk      832     true
+7      cfg_clk  86      true
 =====  =======  ======  ===============
 
-The 5,935 flops are listed in chain order in the view ``timc_scan.txt``.
+The 5,949 flops are listed in chain order in the view ``timc_scan.txt``.
 A chain's polarity follows from its length, since every stage inverts and no
 inverter stands on any chain.
 
