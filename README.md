@@ -78,7 +78,8 @@ with `make signoff`, which rebuilds every result from committed files:
 - release 3.0: `make signoff` builds from synthesis into `build/timc/`,
   signs off, and runs the own checks and the proofs beside it; `make views`
   gives its hand-off views. Two builds of one commit give the same clock
-  tree (run cts-repeat);
+  tree (runs cts-repeat and, with this commit's clock tree stage,
+  cts-repeat-3.0b);
 - release 2.1: `git checkout eb376d8 && make signoff`, whose signed-off
   layout is release 2.0's build (run slew-margin-2.0);
 - release 2.0: `git checkout c604566 && make signoff`;
