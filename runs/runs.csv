@@ -50,3 +50,4 @@ build-3.0b-slew,2026-12-26,detail_route,-13.80,-70.60,9.91,0,0,23279,make signof
 build-3.0b,2026-12-26,eco,7.00,0,6.60,0,0,23279,make signoff --record at 5c613b9 (14 threads) from global route on build-3.0b-slew's clock tree: slew margin 35% buffered 63 nets with 102 buffers; global route setup -13.28 ps hold +9.99 ps; detailed route 0 violations in 63 min beside a CI run on three of its cores; ECO stage on extracted parasitics from setup -14.31 ps and hold +0.38 ps to +7.00 ps and +6.60 ps with 0 slew violations and no new wires; leakage at SS 0.824 to 0.441 mW; 30.7% LVT 4.5% SLVT 64.7% RVT
 record-3.0b,2026-12-26,signoff,6.997,0,6.604,0,0,23279,make signoff --record at 5c613b9 on build-3.0b: SIGNOFF PASS (29 passed; electrical port_buffers 0 ports); setup TT +95.0 FF +138.8 ps; hold TT +7.4 FF +7.9 ps; shift setup +56.3 hold +6.6 ps at SS; port skew 39.1 ps; clock slew 53.3 ps at TT; IR 0.957% VDD 0.767% VSS; 48873 synthesized 53588 placed cells; 5949 flops; own checks SCAN XCHECK SEEDS floorplan VIEWS VT GATING pass; POWER OPEN 15.858 mW full load at TT; proofs booth engine snap1 pass
 cts-repeat-3.0b,2026-12-26,cts,,,,,,,flow/cts.tcl and flow/cts_repair.tcl at 88590cd (same content as 5c613b9) run a second time in another process (14 threads on cores 8 to 14) on build-3.0b's 3_3_detail_place.odb: 4_1_cts.odb and 4_2_cts_repair.odb byte-identical to build-3.0b's (cmp)
+ci-3.0b,2026-12-26,ci,,,,,,,.ci/run from a clean clone of 88590cd with an empty HOME pinned to cores 0 to 7 beside a clock tree repeat on cores 8 to 14: passed in 744 s; at 5c613b9 on cores 12 to 14 shared with a fourteen-thread detailed route it passed in 2601 s
