@@ -201,7 +201,7 @@ early sign-off run on the placed database, the floorplan check and the
 four-state check, with the bench checks and the flow side by side
 (`make -j 3`), and `make bench-seeds`. From a clean checkout of commit
 88590cd with an empty HOME, `.ci/run` passed in 744 s (12 min), pinned to
-eight cores of an otherwise idle machine, and at commit 5c613b9 in 2,601 s
+eight cores beside a clock tree run on the other seven, and at commit 5c613b9 in 2,601 s
 (43 min) on three cores that a fourteen-thread detailed route shared. `make signoff` rebuilds the block from synthesis to
 GDS with fourteen threads on cores 0 to 13, builds the views, and then runs
 signoff on cores 0 to 7 while the project's own checks and the proofs of the
