@@ -297,10 +297,10 @@ if {$input_gate eq "NULL"} {
 }
 
 # The gate sits above its registers by its own delay and two levels of its
-# subtree, so its check comes about 150 ps before their clock. Its subtree
-# is made of SLVT buffers, with a BUFx12f at its root, so that its registers
-# come earlier and the loop below delays the gate's own clock in turn, which
-# moves the check later.
+# subtree, about 90 ps at SS, so its check comes that much before their
+# clock. Its subtree is made of SLVT buffers, with a BUFx12f at its root, so
+# that its registers come earlier and the loop below delays the gate's own
+# clock in turn, which moves the check later.
 set level 0
 set nets [list [[$input_gate findITerm GCLK] getNet]]
 while {[llength $nets]} {

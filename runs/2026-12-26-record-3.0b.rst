@@ -20,17 +20,19 @@ SIGNOFF_FLAGS=--record`` at commit 5c613b9 and ended in SIGNOFF PASS.
 ``adc_valid`` reaches the enable of ``u_array.u_input_gate`` through its port
 buffer and an OR3 (with the valid bit and the reset), 578 ps after the mean
 clock arrival at the registers. The gate's check is made at the gate's own
-clock, which on run build-3.0 came 156 ps before its registers' clock: the
-gate, a BUFx4 subtree root and 16 BUFx8 leaves lie between them. With the
-buffer removed that layout had +15.8 ps on the check at SS in record-3.0; with
-it, about 12 ps less.
+clock. On run build-3.0 at SS that clock came 168 ps before the mean
+register arrival from which the input delay counts, and 92 ps before the
+clock of ``stage1_valid`` below the gate: the gate (15 ps), a BUFx4 subtree
+root (42 ps) and a BUFx8 leaf (35 ps) lie between them. With the buffer
+removed that layout had +15.8 ps on the check at SS in record-3.0; a probe
+on the layout before it had put the buffer at 12.3 ps.
 
 The flow now does the following (commits bc802f9 and 67881f7):
 
 - the placement stage keeps the port buffer and makes it and the OR3 SLVT;
 - the clock tree stage builds the gate's subtree of SLVT buffers with a
-  BUFx12f root, which brought the gate's 113 registers from the mean arrival
-  to 45.0 ps early, so that the stage's loop delayed the gate's own clock by
+  BUFx12f root, which brought the gate's 113 registers to 45.0 ps before the
+  mean arrival in the stage's estimate, so that the stage's loop delayed the gate's own clock by
   one BUFx4 and the registers ended 15.5 ps early; the check moves later with
   the gate's clock;
 - the port net of ``adc_valid`` is dont-touch, so that hold buffers for

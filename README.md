@@ -28,8 +28,8 @@ SIGNOFF PASS with 29 checks passed (`runs/2026-12-26-record-3.0b.rst`). Full-loa
 power at TT with propagated clocks is 15.86 mW, above the 15.112 mW of
 a 10% cut, and stands open in `signoff/pending` (`power_full_load`), as does
 the ECO stage's rerouting of only the nets that it changes (`eco_reroute`).
-Commits after 5c613b9 change documents, run records, pictures and the
-pending list only. Release 2.1 is commit eb376d8,
+Commits after 5c613b9 change documents, run records, pictures, the
+pending list and one comment in `flow/cts.tcl` only. Release 2.1 is commit eb376d8,
 release 2.0 is commit c604566, release 1.1 is commit 4b95e89 and release 1.0
 is commit 0412d58.
 
